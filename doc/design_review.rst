@@ -1,0 +1,192 @@
+==========================
+Ammannia-RMU design review
+==========================
+
+Before design work began, the plan was reviewed by engineers who had no part
+in it and had only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets, and reported only faults that they could
+show with a failing case. The plan was then fixed. Each row gives the failing
+case, its severity, the fix (or the reason for none), and the testbench run
+(``rmu_tb +test=NAME``) or flow run that covers it. The figures that the fixes
+rely on are derived in *Ammannia-RMU specification*.
+
+First review of the plan
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bank 2 drains warp 10. The grant for bank 5 is registered four edges
+       before bank 2's last beat reaches the top, so a reissue bus selected by
+       the current grant drops bank 2's last three beats and its warp-ready
+       strobe, and warp 10 never completes.
+     - high
+     - Each bank's bus term is enabled by the valid that travels with its
+       beat, and every bank has the same depth from grant to bus.
+     - ``merge`` (back-to-back warps from different banks, near then far,
+       every beat and strobe checked)
+   * - R2
+     - A 25 um hub offers 910 M4 and M6 tracks between B1 and B2, fewer than
+       the wires that run along it there, before its own cells are wired.
+     - high
+     - The hub height is set from the wire count at half the M4 and M6 tracks,
+       and the outline is recomputed from it.
+     - Run: global route of the top without overflow
+   * - R3
+     - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
+       alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
+       feed point per bump, above the whole 2.4%.
+     - high
+     - Each bump is fed as points along the M9 straps under its pad, which
+       removes about one point of drop. The checkerboard itself stays (see C4),
+       so the remaining margin rests on the M8 and M9 mesh, which the IR run
+       sizes.
+     - Run: static IR drop at both levels on the BIST workload
+   * - R4
+     - At power-up with ``tck`` stopped and ``trst_n`` low, TAP flops with a
+       synchronous reset keep a random state. A BIST start bit at 1 takes the
+       stores and corrupts every warp.
+     - high
+     - ``trst_n`` clears every TAP flop asynchronously, and the core reset also
+       clears the core side of the BIST control.
+     - ``reset_tap``
+   * - R5
+     - ``INBUF_DEPTH`` = 4 gives two credits per port against a three-cycle
+       loop, 1.33 beats per cycle for both ports against 1.98. A depth of 6
+       has no margin for a sender that registers its credits or one added
+       stage.
+     - medium
+     - The depth is chosen from 8, 10 and 12, with two more entries for each
+       stage added to the loop.
+     - ``workload`` (return beats per cycle)
+   * - R6
+     - BIST started while warp 3 is half merged overwrites its lanes. The warp
+       goes back with March data and nothing is counted.
+     - medium
+     - A BIST request waits until no warp is outstanding and the reissue path
+       is empty, and ``issue_ready`` is low from the request until BIST ends.
+     - ``bist``
+   * - R7
+     - A warp is issued again before its warp-ready strobe. The issue waits in
+       the gate, the warp's fragments are dropped against the draining slot,
+       and the waiting issue then opens a slot that never completes.
+     - medium
+     - Such an issue is counted and dropped, and the outstanding instance goes
+       on. No abort register was added, because a core reset recovers a warp
+       whose fragments are lost.
+     - ``errors``
+   * - R8
+     - A one-beat fragment with mask 0 for a completed slot passes every check
+       and completes the warp a second time. An issue with mask 0 puts every
+       fragment outside its expected mask.
+     - medium
+     - Empty masks on issues and fragments are errors, counted and dropped.
+       A slot completes only from merging.
+     - ``errors``
+   * - R9
+     - A duplicate fragment on port 1 is dropped but stays in flight. Port 0's
+       last beat fills the mask, completion waits for port 1, and no later beat
+       checks again.
+     - medium
+     - Completion does not wait for fragments in flight, and the overlap check
+       ignores dropped ones.
+     - ``errors``
+   * - R10
+     - Both ports send 8 beats of one warp into one bank. The merge stage takes
+       one beat per cycle, so the last beat waits seven edges and the latency
+       is 13 cycles.
+     - medium
+     - No change. The store has one write port, so this is contention. The
+       12-cycle limit applies without contention, and a bank merges one beat
+       per cycle.
+     - ``latency`` (uncontended figure) and ``merge`` (order and data checked,
+       latency printed)
+   * - R11
+     - The mode table left out ``tck`` and had ``pclk`` only in shift, while
+       the locked limits define both in every mode. Constraints written from it
+       would leave a limit that matches nothing.
+     - low
+     - Every clock is defined in every mode.
+     - Run: early sign-off in all four modes at both levels
+   * - R12
+     - The locked cell ceilings are twice the plan. A bank far over its plan
+       still passes them, yet no longer fits its slot at 54% utilization.
+     - medium
+     - No change to the limits, because synthesis settings alone move a count
+       by half. The floorplan is sized for the plan, and the floorplan check
+       holds each bank to its utilization.
+     - Run: floorplan check in CI on the placed bank
+
+Second review of the plan
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 35 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - C1
+     - Fragment A (lanes 0 to 15) writes registers 0 and 1, and fragment B
+       (lanes 16 to 31) writes register 0 only. Draining with the expected mask
+       as the lane mask sends register 1 of lanes 16 to 31 with the slot's
+       stale data, which overwrites the register file.
+     - high
+     - Each slot keeps a written-lane mask per register. A beat's lane mask is
+       the written lanes of its group, and a group with none goes out with
+       mask 0.
+     - ``merge``
+   * - C2
+     - The plan did not say what happens to credits at a core reset. A sender
+       that keeps its counters loses the credits of the beats the reset
+       discarded, and a port that had spent them all never sends again.
+     - high
+     - ``rst_n`` also clears the senders' counters, and each bank returns
+       ``INBUF_DEPTH/2`` credits per port after its own reset.
+     - ``reset_core``, ``reset_all``
+   * - C3
+     - ``issue_ready`` comes from a flop, so an issue can be transferred in the
+       cycle a BIST request arrives. It is in the gate register and not yet in
+       the outstanding vector, so the idle check passes and BIST starts under
+       the new warp.
+     - medium
+     - ``issue_ready`` falls at the edge after the request, and the request
+       waits two cycles for an issue in the gate to reach the vector before it
+       waits for idle.
+     - ``bist``
+   * - C4
+     - Two 50 um rail lattices offset by 25 um in x and y put VDD and VSS
+       bumps 35.4 um apart, below the 50 um bump pitch.
+     - high
+     - One 50 um lattice with the rails alternating, each bump fed along the
+       M9 straps under its pad. The IR margin that this costs is carried under
+       R3.
+     - Run: static IR drop at both levels on the BIST workload
+   * - C5
+     - With a release synchronizer on ``trst_n`` the TAP stays in
+       Test-Logic-Reset for two ``tck`` edges after release. A tester that
+       drives ``tap_tms`` 0, 1, 0, 0 from the first edge ends in Run-Test/Idle
+       instead of Shift-DR, and IDCODE is not read.
+     - medium
+     - The raw ``trst_n`` clears every TAP flop, and ``tap_tms`` must be 1 at
+       the releasing edge, so a flop that sees the release late still holds
+       its reset state.
+     - ``reset_tap``
+   * - C6
+     - Every BIST write has all mask bits on, so a mask line stuck at 1 or
+       bridged to its neighbour passes, although a functional write relies on
+       the mask to keep another fragment's lanes.
+     - medium
+     - A masked-write element follows the interface test.
+     - ``bist`` (the element passes on every macro). The macro model corrupts
+       cells only, so a mask-line fault is not simulated.

@@ -1,0 +1,609 @@
+======================
+Ammannia-RMU interface
+======================
+
+``rmu`` takes warp issues from the warp scheduler and fragment beats from two
+traversal units, and returns each merged warp to register-file write-back. You
+configure it and read its conflict counters over APB, and you run and read the
+memory BIST through an IEEE 1149.1 TAP. Inside, eight ``rmu_bank`` partitions
+hold the merge state, and the bank's ports are given here as well, so that each
+level can be verified on its own. Sizes, clocks, latency, reset lengths and the
+BIST algorithm are in *Ammannia-RMU specification*. Every signal is active high
+unless its name ends in ``_n`` or it is ``presetn``. All ports except the APB,
+TAP and test ports are synchronous to ``clk``.
+
+Top-level ports
+===============
+
+.. list-table:: Issue, from the warp scheduler
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``issue_valid``
+     - in
+     - 1
+     - An issue is offered.
+   * - ``issue_ready``
+     - out
+     - 1
+     - From a flop. Low in core reset and while a BIST request is pending or
+       running, high otherwise.
+   * - ``issue_warp``
+     - in
+     - 6
+     - Warp ID.
+   * - ``issue_mask``
+     - in
+     - 32
+     - Lanes the warp leaves with (the expected mask). Must not be zero.
+
+.. list-table:: Return N (N = 0, 1), from traversal unit N
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``retN_valid``
+     - in
+     - 1
+     - A beat is transferred at every edge where this is high. There is no
+       ready.
+   * - ``retN_warp``
+     - in
+     - 6
+     - Origin warp. Bits 2:0 select the bank.
+   * - ``retN_mask``
+     - in
+     - 32
+     - The fragment's lanes, the same on every beat of the fragment.
+   * - ``retN_group``
+     - in
+     - 2
+     - Lane group g, lanes 8g to 8g+7.
+   * - ``retN_reg``
+     - in
+     - 2
+     - Result register.
+   * - ``retN_last``
+     - in
+     - 1
+     - Last beat of the fragment.
+   * - ``retN_data``
+     - in
+     - 256
+     - Lane 8g+i in bits 32i+31:32i.
+   * - ``retN_credit``
+     - out
+     - 8
+     - Bit b pulses for one cycle to return one credit for bank b. Each bit is
+       driven by bank b's credit flop.
+
+.. list-table:: Reissue, to register-file write-back
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``reissue_valid``
+     - out
+     - 1
+     - A beat is offered.
+   * - ``reissue_ready``
+     - in
+     - 1
+     - Write-back takes the beat.
+   * - ``reissue_warp``
+     - out
+     - 6
+     - Warp ID, ``{slot, bank}``.
+   * - ``reissue_reg``
+     - out
+     - 2
+     - Result register.
+   * - ``reissue_group``
+     - out
+     - 2
+     - Lane group g.
+   * - ``reissue_lane_mask``
+     - out
+     - 8
+     - Bit i is set when lane 8g+i of this register was written by an accepted
+       fragment of this issue.
+   * - ``reissue_data``
+     - out
+     - 256
+     - Lane 8g+i in bits 32i+31:32i. A lane whose mask bit is 0 carries
+       undefined data.
+   * - ``reissue_warp_ready``
+     - out
+     - 1
+     - High with the warp's last beat.
+
+.. list-table:: Clocks, resets, APB, TAP and test
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - Core clock and its asynchronous active-low reset.
+   * - ``pclk``, ``presetn``
+     - in
+     - 1 each
+     - APB clock and its asynchronous active-low reset.
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB3 control.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - Byte address.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - Read data, zero on an error.
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - Transfer done, and done with an error.
+   * - ``tck``, ``trst_n``
+     - in
+     - 1 each
+     - TAP clock and its asynchronous active-low reset.
+   * - ``tap_tms``, ``tap_tdi``
+     - in
+     - 1 each
+     - Sampled on the rising edge of ``tck``.
+   * - ``tap_tdo``
+     - out
+     - 1
+     - Changes on the falling edge of ``tck``. Driven 0 when not shifting.
+       It is a plain output, never tri-stated.
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in scan shift and capture. Replaces the reset synchronizers' outputs
+       with the reset pins.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the test enable of every clock gate.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36 each
+     - Chains 0 to 3 are the top's and chains 4+4b to 7+4b are bank b's.
+       ``scan_out`` is undefined while ``scan_en`` is 0.
+
+Issue
+=====
+
+An issue is transferred at every edge where ``issue_valid`` and ``issue_ready``
+are both high, at most one per cycle. The issue gate checks it in the next cycle.
+If the warp is outstanding or the mask is zero, ISSUE_ERRORS counts it and it is
+dropped. Otherwise the warp becomes outstanding and its bank's slot starts
+merging with the issue's mask as the expected mask. A new issue for the warp is
+an error up to and including the edge that transfers the warp's last reissue
+beat, and is accepted from the next edge on. The scheduler sends a warp's
+traversal query only after its issue transfer.
+
+Returns and credits
+===================
+
+A traversal unit keeps one credit counter per bank. The counter is zero in core
+reset, goes up by one for every pulse on ``retN_credit[b]`` and down by one for
+every beat sent to bank b, and never exceeds ``INBUF_DEPTH/2``. A unit never
+sends a beat to a bank for which it holds no credit. The two ports have separate
+credits.
+
+A fragment is a run of beats on one port from the first beat after a last beat
+(or after reset) to its last beat. Its beats are contiguous on the port, carry
+the same warp and mask, and may cover the (register, group) pairs in any order.
+A repeated pair overwrites the earlier one. A beat for a group that holds none
+of the fragment's lanes writes nothing. Every fragment must carry at least one
+beat for a group that holds one of its lanes, so that a completed warp always
+has a register to return. The bank takes slot and mask from a fragment's first
+beat.
+
+Reissue
+=======
+
+A beat is transferred at every edge where ``reissue_valid`` and
+``reissue_ready`` are both high. While ``reissue_valid`` is high and
+``reissue_ready`` is low, every reissue output holds its value. A warp's beats
+are contiguous. They cover every register that the warp's accepted fragments
+wrote, in ascending order, with lane groups 0 to 3 for each, so a warp has 4,
+8, 12 or 16 beats. A group with no written lane goes out with lane mask 0. Warps
+leave in grant order, round-robin over the banks with a completed warp and in
+completion order within a bank. While ``reissue_ready`` stays high the port
+carries one beat per cycle, also from one warp to the next.
+
+APB registers
+=============
+
+The slave is APB3. Any transfer may have wait states, and a transfer to a
+core-side register always has them while it crosses to the core clock.
+Registers are 32 bits at word-aligned byte addresses. An address not in the
+table, including one that is not word aligned, and a write to a read-only
+register end with ``apb_pslverr`` high and have no effect. Bits not listed
+read 0 and ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 16 16 12 12 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x524D5501
+     - Constant. Held on the APB side, so it reads during a core reset.
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x1
+     - Bit 0 ``count_enable``. Every counter counts only while it is 1.
+   * - 0x008
+     - COUNTER_CLEAR
+     - WO
+     - none
+     - Writing 1 to bit 0 clears every counter. Reads return 0 without error.
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x1
+     - Bit 0 ``idle`` (no warp outstanding and the reissue path empty),
+       bit 1 ``bist_pending``, bit 2 ``bist_active``, bit 3 ``bist_done``.
+   * - 0x010
+     - ISSUE_ERRORS
+     - RO
+     - 0
+     - Dropped issues (outstanding warp or zero mask).
+   * - 0x100 + 0x10 b
+     - OVERLAP_b
+     - RO
+     - 0
+     - Fragments of bank b (0 to 7) dropped for overlap.
+   * - 0x104 + 0x10 b
+     - OUTSIDE_b
+     - RO
+     - 0
+     - Fragments of bank b dropped for a lane outside the expected mask or an
+       empty mask.
+   * - 0x108 + 0x10 b
+     - FREE_SLOT_b
+     - RO
+     - 0
+     - Fragments of bank b dropped because the slot was not merging.
+
+Every register except ID lives on the core side. Counters are 16 bits wide in
+bits 15:0 and saturate at 0xFFFF. ``bist_done`` holds until the next BIST start
+or core reset.
+
+TAP and BIST registers
+======================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0101 in Capture-IR and selects IDCODE after reset. Data registers shift least
+significant bit first.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Code
+     - Instruction
+     - DR bits
+     - Data register
+   * - 0001
+     - IDCODE
+     - 32
+     - 0x1A7E0A5B.
+   * - 1111
+     - BYPASS
+     - 1
+     - Bypass. Every code not in this table also selects it.
+   * - 1000
+     - BIST_CONTROL
+     - 1
+     - Bit 0 ``start``, loaded in Update-DR. Capture-DR captures its current
+       value.
+   * - 1001
+     - BIST_STATUS
+     - 19
+     - Captured in Capture-DR. Bits 7:0 ``done[7:0]``, bits 15:8
+       ``fail[7:0]``, bit 16 ``done_all``, bit 17 ``active``, bit 18
+       ``pending``. Bit b of ``done`` and ``fail`` is bank b.
+   * - 1010
+     - BIST_RESULT
+     - 128
+     - Captured in Capture-DR. Bits 16b+15:16b are bank b's result: bit 15
+       ``fail``, bits 14:13 macro, bits 12:6 address, bits 5:0 bit.
+
+A rising edge of ``start`` requests a BIST run. ``issue_ready`` falls a few
+``clk`` cycles after Update-DR loads it, through the synchronizer and one
+register, and the run starts once the traffic has drained. Writing 0 to ``start`` before the run
+starts cancels the request, and ``issue_ready`` rises again. Read BIST_RESULT
+only once BIST_STATUS shows ``done_all``, because before that its contents are
+undefined. The address, macro and bit of a bank are meaningful only when its
+``fail`` is set.
+
+Bank ports
+==========
+
+``rmu_bank`` has one parameter, ``INBUF_DEPTH``. Every output marked flop comes
+straight from a flop with no logic after it. The ``reissue_*`` outputs are the
+bank's AND-OR bus term and are zero whenever ``reissue_valid`` is low.
+
+.. list-table:: ``rmu_bank`` ports
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous active-low reset from a top register.
+   * - ``test_mode``
+     - in
+     - 1
+     - Kept so that the LEF and RTL agree. It may feed nothing.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable and the test enable of the bank's clock gates.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Chain ends. ``scan_out`` is tied low in the RTL and stitched later.
+   * - ``issue_valid``
+     - in
+     - 1
+     - Issue for this bank, from the top's gate register through one check.
+       The slot starts merging at the next edge.
+   * - ``issue_slot``
+     - in
+     - 3
+     - ``warp[5:3]`` of the issue.
+   * - ``issue_mask``
+     - in
+     - 32
+     - Expected mask.
+   * - ``retN_valid``
+     - in
+     - 1
+     - Beat from port N for this bank, from the top's per-bank valid flop.
+       The beat enters the input stage at the next edge.
+   * - ``retN_slot``
+     - in
+     - 3
+     - ``warp[5:3]`` of the beat, on the port's trunk.
+   * - ``retN_mask``, ``retN_group``, ``retN_reg``, ``retN_last``, ``retN_data``
+     - in
+     - 32, 2, 2, 1, 256
+     - As at the top, on the port's trunk.
+   * - ``retN_credit``
+     - out
+     - 1
+     - Flop. One-cycle pulse for each freed entry of port N's FIFO, in the
+       cycle after the entry frees.
+   * - ``reissue_request``
+     - out
+     - 1
+     - Flop. A completed warp waits at the head of the drain queue and has not
+       been granted.
+   * - ``reissue_length``
+     - out
+     - 2
+     - Flop. Registers in that warp's destination set, less one.
+   * - ``reissue_grant``
+     - in
+     - 1
+     - One-cycle grant from the top's arbiter flop. The head is popped, and its
+       first read is issued in the first cycle with the stall low, starting
+       with the cycle in which the grant is seen.
+   * - ``reissue_stall``
+     - in
+     - 1
+     - Top flop. The read sequencer issues no read while it is high.
+   * - ``reissue_valid``
+     - out
+     - 1
+     - Flop. Output register valid.
+   * - ``reissue_slot``, ``reissue_reg``, ``reissue_group``
+     - out
+     - 3, 2, 2
+     - Beat's slot, register and lane group.
+   * - ``reissue_lane_mask``, ``reissue_data``
+     - out
+     - 8, 256
+     - As at the top.
+   * - ``reissue_last``
+     - out
+     - 1
+     - Last beat of the warp. Becomes ``reissue_warp_ready`` at the top.
+   * - ``conflict_overlap``
+     - out
+     - 1
+     - Flop. One-cycle pulse per fragment dropped for overlap.
+   * - ``conflict_outside``
+     - out
+     - 1
+     - Flop. One-cycle pulse per fragment dropped for a lane outside the
+       expected mask or an empty mask.
+   * - ``conflict_free``
+     - out
+     - 1
+     - Flop. One-cycle pulse per fragment dropped because its slot was not
+       merging.
+   * - ``idle``
+     - out
+     - 1
+     - Flop. Drain queue empty, no drain active and no read in flight.
+   * - ``bist_start``
+     - in
+     - 1
+     - One-cycle pulse that starts the engine and clears its result.
+   * - ``bist_done``
+     - out
+     - 1
+     - Flop. The run has ended. Held until the next start or reset.
+   * - ``bist_fail``
+     - out
+     - 1
+     - Flop. A miscompare was seen.
+   * - ``bist_macro``, ``bist_address``, ``bist_bit``
+     - out
+     - 2, 7, 6
+     - Flops. First failing macro, address and bit. Held with ``bist_done``.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet on one slot,
+register, port or bus. Where it says the order is free, a testbench must accept
+either outcome. Labels C1 to C6 refer to the cases of the second review of the
+plan, listed in *Ammannia-RMU design review*.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - An issue and the first beat of its warp
+     - A first beat transferred at the same edge as its issue, or later, finds
+       the slot merging. A first beat transferred before the issue finds the
+       slot free. Its fragment is dropped and counted in FREE_SLOT_b.
+   * - Beats of both ports for one bank in one cycle
+     - Both are taken, each into its own port's FIFO, which the credits keep
+       from overflowing. The merge stage takes one beat per cycle, round-robin
+       between the ports.
+   * - Both ports' fragments of one warp into one bank
+     - The bank takes one beat per cycle, round-robin between the ports, so the
+       beats interleave and the latency can exceed the uncontended figure.
+       Disjoint fragments are both merged. If they overlap, the fragment whose
+       first beat enters the merge stage second is dropped and counted in
+       OVERLAP_b. Which one that is depends on the queues in the bank, so the
+       order is free. Exactly one is dropped.
+   * - A second fragment on one port that overlaps merged lanes
+     - Dropped and counted in OVERLAP_b. The warp is unchanged.
+   * - A dropped fragment still in flight on the other port when a last beat
+       completes the warp
+     - The warp completes at that beat. The dropped fragment's remaining beats
+       are ignored.
+   * - An issue for a warp that is still outstanding
+     - Counted in ISSUE_ERRORS and dropped. The first instance merges, drains
+       and strobes ``reissue_warp_ready`` as if the second issue had not been
+       sent. The last edge at which an issue is still an error is given under
+       Issue.
+   * - Empty masks
+     - An issue with mask 0 is counted in ISSUE_ERRORS and dropped, so the slot
+       stays free. A fragment with mask 0 is counted in OUTSIDE_b when its slot
+       is merging, and in FREE_SLOT_b otherwise. A beat whose group holds none
+       of an accepted fragment's lanes writes nothing.
+   * - A fragment for a slot that is not merging (free or draining)
+     - Dropped whole and counted in FREE_SLOT_b. No beat of it is written. This
+       covers beats that arrive while BIST runs, when every slot is free.
+   * - Merge write and drain read on the store
+     - Never on one address. Writes are for merging slots and reads for a
+       draining slot.
+   * - Two banks on the reissue bus
+     - Never. At most one bank's ``reissue_valid`` is high in any cycle.
+   * - ``reissue_ready`` held low
+     - The beat on the port holds. The banks stop reading, and beats already
+       read wait in the skid buffer, so none is lost. Merging and completion go
+       on, and completed warps wait in their drain queues. An issue for a warp
+       whose last beat is held is an error until that beat is transferred.
+       A pending BIST request waits.
+   * - A counter read during traffic
+     - Returns the count at the ``clk`` edge at which the core side samples it.
+       An event at that same edge may or may not be included (order free).
+   * - COUNTER_CLEAR and an event in the same cycle
+     - The clear wins, and the event is not counted.
+   * - A CONTROL write during traffic
+     - Takes effect at the ``clk`` edge at which the core side writes it.
+       Whether an event at that edge is counted is free.
+   * - An APB access during a core reset
+     - An access to a core-side register ends with ``apb_pslverr`` high and
+       ``apb_prdata`` zero, and writes nothing. So does one in progress when the
+       core reset starts. ID reads normally.
+   * - An APB access right after a core reset
+     - One that begins 4 or more ``pclk`` cycles after ``rst_n`` rises
+       completes normally and sees every core-side register at its reset value.
+       One that begins earlier either completes normally or ends with
+       ``apb_pslverr`` (order free).
+   * - An APB access during or right after an APB reset
+     - Held with ``apb_pready`` low until the APB side has left reset, then
+       completed normally. A core-side write in progress when ``presetn`` fell
+       is done whole or not at all.
+   * - A BIST request during traffic
+     - ``issue_ready`` falls and stays low. Outstanding warps keep merging and
+       draining. When the unit is idle the run starts, and ``issue_ready`` rises
+       when every bank is done. Traffic after the run is unaffected.
+   * - An issue transferred in the last cycle before ``issue_ready`` falls
+       for a BIST request (C3)
+     - The issue is accepted, and its warp merges and drains normally before
+       the run starts. So does every issue transferred while ``issue_ready``
+       was high.
+   * - A warp whose fragments are lost, with a BIST request pending
+     - The request waits until a core reset, or until you cancel it by writing
+       0 to ``start``.
+   * - A rising edge of ``start`` while a run is active
+     - The running test completes. The new request is pending and runs next.
+   * - A core reset during a run
+     - The run stops and its status and results clear. The macros keep test
+       data, which no warp reads before writing. A ``start`` bit still at 1
+       does not start a new run.
+   * - ``trst_n`` during a run
+     - The run completes. Its status and results are readable after the TAP
+       leaves reset.
+   * - Fragments of one warp that write different registers (C1)
+     - Each beat's lane mask shows only the lanes written for that register.
+       For example, if fragment A (lanes 0 to 15) writes registers 0 and 1 and
+       fragment B (lanes 16 to 31) writes register 0 only, register 1 goes out
+       with lane mask 0 in groups 2 and 3.
+   * - Credits after a core reset (C2)
+     - Credits held before the reset are void. Each bank sends
+       ``INBUF_DEPTH/2`` pulses per port after its own reset, one per cycle,
+       and a sender that sends only on credits then streams at full rate.
+   * - BIST and traffic (C3)
+     - See the two BIST rows above.
+   * - Bump lattice (C4)
+     - No effect at the ports.
+   * - TAP reset release (C5)
+     - With ``tap_tms`` 1 at the releasing edge and 0, 1, 0, 0 on the next four
+       edges, the TAP reaches Shift-DR with IDCODE selected, and ``tap_tdo``
+       shifts out 0x1A7E0A5B from bit 0.
+   * - A fault on a write-mask line (C6)
+     - BIST fails in that macro. A line stuck at 0 is caught by the March
+       elements at the first address they read. A line stuck at 1, or a bridge
+       between two lines, is caught by the masked-write element. The reported
+       bit names the line, or one line of the bridged pair.

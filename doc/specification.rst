@@ -1,0 +1,723 @@
+==========================
+Ammannia-RMU specification
+==========================
+
+Ammannia-RMU is the reconvergence merge unit of the shader core. When a ray
+query diverges in traversal, its warp comes back from the two traversal units as
+fragments. Each fragment is a partial warp tagged with its origin warp ID and a
+32-bit lane mask. The unit ORs the fragment masks into the warp's entry and
+writes every lane's results at the lane's own position, so no permutation
+network is needed. When the merged mask equals the mask the warp was issued
+with, the unit hands the warp back to register-file write-back. A fragment that
+overlaps lanes already merged is counted and dropped.
+
+The unit is built at two levels in ASAP7. The top, ``rmu``, holds the return
+crossbar, the issue gate, the reissue arbiter and output, the APB registers,
+and the TAP with the memory BIST control. Eight copies of one hardened
+partition, ``rmu_bank``, hold the merge state and the results. Every port and
+register is specified in *Ammannia-RMU interface*.
+
+Warps, banks and slots
+======================
+
+A shader core has 64 warps with a 6-bit warp ID. Bank ``warp[2:0]`` owns a
+warp, and slot ``warp[5:3]`` is its entry in that bank's merge table, so every
+bank serves exactly eight warps and the table is direct-mapped. A slot is free,
+merging or draining.
+
+The issue gate keeps one outstanding bit per warp. The bit is set when the
+issue is forwarded to the bank and cleared when the warp's last reissue beat is
+transferred. The bank frees the slot when it issues the warp's last read, which
+is always earlier, so an accepted issue always finds its slot free. An issue for
+an outstanding warp, or with an empty mask, is a protocol error. It is counted
+and dropped, and the outstanding instance goes on undisturbed. The unit has no
+abort, so a warp whose fragments are lost stays outstanding until the next core
+reset.
+
+Pipeline and latency
+====================
+
+A return beat carries the warp ID (6 bits), the fragment mask (32), the lane
+group (2), the result register (2), a last flag (1) and eight lanes of 32 bits
+(256), 299 bits in all. The top registers each port's payload once and drives
+it on one trunk to all eight banks. Only the valid is decoded per bank, before
+that register. The crossbar is therefore a broadcast of plain wires and needs
+no 296-bit multiplexer in front of each bank.
+
+The table gives the latency from the edge that transfers a fragment's last beat
+to the first reissue beat, without contention (no beat of another fragment
+queued for the same bank and no other warp draining).
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Level
+     - Stage
+   * - 1
+     - top
+     - Return input register captures the last beat.
+   * - 2
+     - bank
+     - Input stage, bypassing an empty FIFO.
+   * - 3
+     - bank
+     - Merge stage: table update, completion, drain queue push, request flop
+       and store write registers.
+   * - 4
+     - top, bank
+     - Arbiter grant register. Macro write.
+   * - 5
+     - bank
+     - Read address register.
+   * - 6
+     - bank
+     - Macro read.
+   * - 7
+     - bank
+     - Output register.
+   * - 8
+     - top
+     - Skid buffer and output register drive ``reissue_*``.
+   * - 9
+     - port
+     - First reissue beat is transferred if ``reissue_ready`` is high.
+
+The first beat leaves 8 cycles after the last return beat, against a limit of
+12 cycles. The 4 spare cycles are the budget for any repeater stage that
+floorplanning adds. The read at edge 6 comes two edges after the last write,
+so the store needs no bypass.
+
+An issue takes one register less than a beat. An issue transferred at edge i
+writes its slot at edge i+1, while a beat transferred at edge i reaches the
+merge stage at edge i+2. A fragment may therefore start in the same cycle as
+its issue.
+
+Return flow control
+===================
+
+Flow control is by credit, per port and per bank. The bank's input buffer has
+``INBUF_DEPTH`` entries, split into one FIFO of ``INBUF_DEPTH/2`` entries per
+port. A traversal unit holds ``INBUF_DEPTH/2`` credits for each bank, spends one
+per beat it sends to that bank, and gets one back on ``retN_credit[b]`` for
+every entry the bank frees. The credit pulse comes straight from the bank's
+credit flop, with no register at the top, to keep the loop short.
+
+A beat sent at edge n is in the top register at n and enters the bank at n+1.
+In the bypass case its entry is free at once, so the credit pulse is on the port
+during cycle n+1. The sender counts it at edge n+2 and can spend it on a beat at
+edge n+3. The loop is three cycles, so a port streams one beat per cycle into
+one bank when it holds at least three credits.
+
+.. list-table:: Choice of ``INBUF_DEPTH``
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - ``INBUF_DEPTH``
+     - Credits per port
+     - Beats per cycle, one port
+     - Beats per cycle, two ports
+     - Margin
+   * - 4
+     - 2
+     - 2/3
+     - 1.33
+     - Fails the goal of 1.98.
+   * - 6
+     - 3
+     - 1
+     - 2
+     - None. A sender that registers its credits, or one register added to the
+       return or credit path, gives 3/4 per port and 1.5 for both.
+   * - 8
+     - 4
+     - 1
+     - 2
+     - One cycle.
+   * - 10 and 12
+     - 5 and 6
+     - 1
+     - 2
+     - Two and three cycles.
+
+The requirements allow 4 to 12 entries. Depths 4 and 6 are excluded for the
+reasons in the table, and ``INBUF_DEPTH`` is chosen from 8, 10 and 12 to bring
+the bank nearest its cell budget. The default is 8. If you add a register stage
+to the return or credit path, the loop grows by one cycle and the least depth by
+two entries. The FIFOs are the largest part of the bank. Each pair of entries
+adds 592 flops and their read multiplexing.
+
+The figures of the first synthesis are in runs/.
+
+Merge rules
+===========
+
+Each slot holds its state, the expected mask from the issue, the accumulated
+mask, and one written-lane mask per result register (``written[r]``, 4 x 32
+bits). The destination set of a warp is the set of registers with a non-zero
+written mask. Each port also has an in-flight register (active, slot, mask,
+dropped) for the fragment it is delivering.
+
+An issue sets its slot to merging, loads the expected mask and clears the
+accumulated and written masks. The two FIFOs are arbitrated round-robin into a
+single merge stage, one beat per cycle, because the store has one write port.
+The merge stage reads and writes the table in the same cycle, so back-to-back
+beats of a warp never stall.
+
+The first beat of a fragment is checked in this order. The first check that
+fails drops the whole fragment and pulses exactly one conflict counter.
+
+1. The slot is not merging (free-slot conflict).
+2. The mask is zero, or holds a lane outside the expected mask (outside
+   conflict).
+3. The mask overlaps the accumulated mask, or the other port's in-flight mask
+   when that fragment is active, not dropped and for the same slot (overlap
+   conflict).
+
+A fragment that passes reserves its mask in its port's in-flight register. Every
+beat of an accepted fragment writes the store at ``{slot, group, reg}``, with the
+group's eight mask bits as lane write enables, and sets the same lanes in
+``written[reg]``. Beats after the first take slot and mask from the in-flight
+register. Later beats of a dropped fragment are ignored.
+
+On the last beat of an accepted fragment its mask is ORed into the accumulated
+mask. If the result equals the expected mask, the slot goes from merging to
+draining in that cycle and is pushed onto the drain queue. Completion happens
+only from merging, so a slot completes once per issue. An accepted fragment that
+is still in flight has lanes missing from the accumulated mask, so completion
+needs no further condition, and a dropped fragment in flight never delays it.
+
+Result store
+============
+
+Each bank has four ``fakeregfile_128x64`` macros (masked 1R1W, 128 words of 64
+bits) behind the wrapper ``rmu_store``, 32 Kbit in all: 8 warps x 32 lanes x 4
+registers x 32 bits. The 7-bit address is ``{slot, group, reg}``. Macro k holds
+lane 8g+2k in bits 31:0 and lane 8g+2k+1 in bits 63:32, and each lane's 32
+write-mask bits follow its fragment-mask bit. Writes come only from the merge
+stage, for merging slots, and reads only from the drain sequencer, for a
+draining slot, so the two macro ports never meet on one address. The wrapper
+also holds the BIST multiplexers.
+
+The kit has no usable Verilog model of this macro, so the project has its own.
+It writes under the bit mask, returns the old data when a read and a write meet
+on one address at one edge, and lets the testbench corrupt one cell. The
+macro's Liberty is a typical view only (218 ps clock to data). Timing through it
+carries a 10% derate, and every figure that rests on it is an estimate.
+
+Drain and reissue
+=================
+
+A completed slot waits in the bank's drain queue, which has one entry per slot
+and so never overflows. While the head waits, the bank raises its request flop
+and gives the number of registers in the destination set, less one. On a grant
+the head moves to the read sequencer, which reads one beat in every cycle with
+``reissue_stall`` low: every register of the destination set in ascending
+order, lane groups 0 to 3 for each. A beat's lane mask is the slot's
+``written[reg]`` for its group, taken when the read is issued. A group with no
+written lane still goes out, with lane mask 0. The slot becomes free when its
+last read is issued. A warp with four result registers drains in 16 cycles.
+
+The reissue arbiter at the top grants one bank a whole warp at a time,
+round-robin over the banks that request. It counts the reads left in the active
+warp (4 per register), counting down in every cycle with the stall low, and
+issues the next grant so that the next bank's first read follows the previous
+bank's last read with no gap. A bank that was just granted is not granted again
+until its request flop has had a cycle to fall. Every bank has the same number
+of stages from grant to bus, so at most one bank's output is valid in any cycle.
+
+The bank's output registers feed an AND-OR bus along the hub to the output
+register at the west edge. Each bank zeroes its term while its valid is low, and
+the top ORs the eight terms and encodes the bank number from the one-hot valids.
+The term is enabled by the valid that travels with the beat, not by the current
+grant, because the next grant is issued while the previous warp's last beats
+are still in flight.
+
+The skid buffer in front of the output register absorbs ``reissue_ready``
+falling while beats are in flight. While ``reissue_ready`` is high the skid
+holds at most one beat, so the stall flop is set at the edge at which the skid
+reaches two. The banks see the stall in the next cycle and issue no further
+read, but a read issued up to that edge is still three stages from the top
+(macro read, bank output register, top). Three more beats can therefore
+arrive, and ``SKID_DEPTH`` is 2 + 3 = 5. Each register stage added on the
+reissue bus or the stall wire adds one beat in flight and one entry. The warp-ready strobe
+goes with the warp's last beat and frees its outstanding bit.
+
+Floorplan
+=========
+
+M7 is vertical and is the only layer the top has over a bank, because banks
+route up to M6 and M8 and M9 carry power. The top's logic therefore lives in a
+horizontal hub strip, and every bank faces the hub or its channel with its pin
+edge, so that a bus crosses at most one bank on M7.
+
+::
+
+         north edge: APB, TAP, test
+       +--------+--------+
+       |   B6   |   B7   |
+       +--------+--------+
+       |   B4   |   B5   |          notch: L1 and texture block
+    W  +--------+--------+--------+--------+
+    e  |  hub: return registers and trunks, issue gate,  |
+    s  |  reissue arbiter and output, APB, TAP, BIST     |
+    t  +--------+--------+--------+--------+
+       |   B0   |   B1   |   B2   |   B3   |
+       +--------+--------+--------+--------+
+         south edge: return ports 0 and 1
+
+The long leg is the row B0 to B3 with the hub above it. The short leg is
+columns 0 and 1 above the hub, two banks high. The die is the L polygon, with
+the bounding rectangle and a full placement and routing blockage over the notch
+as the fallback. The row below the hub and the rows above it are mirror images
+about the x axis (MX), so every pin edge faces the hub, or for B6 and B7 the
+channel below them. The buses of B6 and B7 cross B4 and B5 on M7 and drop into
+that channel. Their chains and reset are the ones that need repeaters.
+
+The hub height is set by the wires that run along it. The densest cut is
+between B1 and B2.
+
+.. list-table:: Wires crossing the hub between B1 and B2
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Bus
+     - Wires
+   * - Return trunks of both ports (slot, mask, group, reg, last, data)
+     - 592
+   * - Reissue AND-OR bus
+     - 273
+   * - Issue forward (slot, mask, valids of B2 and B3)
+     - 37
+   * - BIST start and the results of B2 and B3
+     - 35
+   * - Scan chains, ``scan_en`` and ``test_mode`` of B2 and B3
+     - 18
+   * - Drain control of B2 and B3, and the stall
+     - 9
+   * - Return valids and credits of B2 and B3
+     - 8
+   * - Conflict pulses and idle of B2 and B3
+     - 8
+   * - Bank reset
+     - 1
+   * - Total
+     - 981
+
+M4 and M6 give 20.8 and 15.6 tracks per um, 36.5 in all. At 50% use, leaving the
+rest to the hub's own cells and straps, 981 wires need a hub 54 um tall. The
+top's own cells take about 2,600 um2, a tenth of the hub, so the hub is sized by
+wiring and has room for repeaters. Global routing of the top settles
+the height.
+
+A bank is wider than it is tall, about 105 x 70 um, for two reasons. Its pin edge
+must take 944 signal pins, which on M5 use 43% of the 2,187 tracks along 105 um.
+And M7 over a near bank must carry a far bank's bus of about 940 wires plus part
+of the north-edge pins, against 1,640 M7 tracks, about 60% before the M7 straps.
+The area follows from the cell budget. A bank holds about 4,700 flops (1,710 um2
+as ``SDFHx1`` scan flops at 0.36 um2) and about 17,000 other cells of roughly
+0.1 um2, about 3,400 um2 of cells in all. At 54% utilization that is 6,300 um2,
+and the four macros (8.36 x 33.6 um each) add 1,120 um2, about 7,400 um2 in all.
+The macros stand along the edge opposite the pin edge, with their pin sides
+(left, M4) toward the standard-cell rows and room beside them for hold buffers.
+Channels between banks are at most 10 um.
+
+The outline follows. Across, four banks and three channels take 450 um, 460 um
+with 5 um margins. Up, a bank row, the hub, two bank rows and one channel take
+274 um, about 285 um with margins. The notch is about 230 x 155 um, so the L
+covers about 95,000 um2 of the 460 x 285 um bounding box.
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Pins
+   * - South
+     - ``ret0_*`` and ``ret1_*``, under B0 and B1, rising on M7 to the hub
+     - 616
+   * - West
+     - ``issue_*``, ``reissue_*``, ``clk`` and ``rst_n``, at the hub
+     - 319
+   * - North
+     - APB, TAP, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 162
+
+On the west edge the 319 pins use 16% of the M4 and M6 tracks along the hub.
+Banks route up to M6 and the top up to M7. SLVT is held to at most 35% of the
+cells and hold buffers to under 10% of the cell area, at each level.
+
+The placed figures are in runs/.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 14 24 50
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - core
+     - ``clk``
+     - 0.943 ns (1.06 GHz), 10 ns in scan shift
+     - All function, scan and memory BIST
+   * - APB
+     - ``pclk``
+     - 10 ns
+     - APB slave
+   * - TAP
+     - ``tck``
+     - 20 ns
+     - TAP controller and its registers
+
+``pclk`` and ``tck`` are asynchronous to ``clk``. Every crossing is a two-flop
+synchronizer (``rmu_sync``) or data held stable and qualified by one, and all of
+them sit in the hub. The APB side reaches core-side registers through a
+four-phase request and acknowledge handshake. The TAP's start bit crosses to
+the core as a level, and the BIST status crosses back bit by bit. The BIST
+results are stable once done and are captured only after the synchronized done.
+
+The core clock is closed at SS, 0.63 V, 100 C with 30 ps setup and 10 ps hold
+uncertainty. Each mode is closed for setup at SS and for hold at SS and FF.
+
+.. list-table:: Port budgets inside the unit, per cycle of ``clk``
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Path
+     - Outside
+     - Left inside after uncertainty
+   * - Return inputs to the top's input registers
+     - 380 ps
+     - 533 ps
+   * - ``retN_credit`` from a bank's credit flop to the south edge
+     - 380 ps
+     - 533 ps
+   * - Issue inputs to the gate register
+     - 470 ps
+     - 443 ps
+   * - Reissue output register to the west edge, and ``reissue_ready`` in
+     - 425 ps
+     - 488 ps
+
+APB and TAP ports get 40% of their clock's period outside the unit. The credit
+path is the longest port path, over 200 um from B6 or B7 to the south edge. It
+may be buffered but never registered, because a register lengthens the credit
+loop.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and settings
+   * - ``func``
+     - 0
+     - 0
+     - Every clock at its functional period
+   * - ``shift``
+     - 1
+     - timed input
+     - ``clk`` at its shift period, in phase with ``pclk``
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk`` at speed
+   * - ``mbist``
+     - 0
+     - 0
+     - As ``func``, with BIST selected by case analysis on each bank's
+       ``bist_active`` register
+
+Every clock is defined in every mode. In ``shift`` the tester drives ``clk`` and
+``pclk`` in phase, so they are timed as related clocks there and the lockup
+latches between their trees are timed.
+
+Resets
+======
+
+Each clock domain has its own reset pin. The core and APB pins each drive a
+reset synchronizer (``rmu_reset_sync``, two asynchronous-clear flops) that
+asserts at once and releases on its clock. The core and APB logic uses the
+synchronized reset as a synchronous reset, because ASAP7 has no scan flop with
+an asynchronous reset. The core reset reaches the banks through one more top
+register and enters each bank as a synchronous input. The raw ``trst_n`` is the
+asynchronous clear of every TAP flop, with no release synchronizer. In
+``test_mode`` the synchronizer outputs are replaced by the reset pins, so that
+the tester controls reset. No port accepts a transfer while the logic behind it
+is in reset.
+
+.. list-table:: What each reset clears
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Cleared state
+   * - ``rst_n``
+     - Every ``clk`` flop: outstanding vector, issue gate, merge tables,
+       in-flight registers, FIFOs, drain queues, read sequencers, arbiter,
+       skid buffer, output register and stall, CONTROL, all counters, the core
+       side of the APB handshake, BIST control (pending, active, start edge
+       detector, status) and every bank's BIST engine and result. The macro
+       contents are kept.
+   * - ``presetn``
+     - The APB side: the slave's state, the handshake request and the held
+       address, write data and read data. Core-side registers keep their
+       values.
+   * - ``trst_n``
+     - Every TAP flop, at once and with ``tck`` stopped: the controller goes to
+       Test-Logic-Reset, the instruction register selects IDCODE and the BIST
+       start bit is 0.
+
+.. list-table:: Ports while each reset is asserted
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Ports
+     - ``rst_n`` low
+     - ``presetn`` low
+     - ``trst_n`` low
+   * - Issue
+     - ``issue_ready`` low
+     - Unaffected
+     - Unaffected, except that a pending BIST request is cancelled and
+       ``issue_ready`` rises again
+   * - Return
+     - No credit pulse. A beat sent anyway is lost.
+     - Unaffected
+     - Unaffected
+   * - Reissue
+     - ``reissue_valid`` and ``reissue_warp_ready`` low, ``reissue_ready``
+       ignored
+     - Unaffected
+     - Unaffected
+   * - APB
+     - A core-side access ends with ``apb_pslverr`` high, ``apb_prdata`` zero
+       and no write. ID reads normally.
+     - ``apb_pready`` low, no transfer completes
+     - Unaffected
+   * - TAP
+     - Works. BIST_STATUS and BIST_RESULT read the cleared state.
+     - Unaffected
+     - ``tap_tms`` and ``tap_tdi`` ignored, ``tap_tdo`` low
+
+After ``rst_n`` rises, the top leaves reset first and the banks one edge later.
+``issue_ready`` rises in the first cycle after every bank has left reset, at
+most 8 ``clk`` cycles after ``rst_n`` rises. Each bank then sends
+``INBUF_DEPTH/2`` credit pulses per port on ``retN_credit[b]``, one per cycle,
+from the first cycle after its reset register releases. The same pin resets the
+traversal units' credit counters to zero and makes them discard unfinished
+fragments, so no beat reaches a bank before its first credit. An APB access that
+begins 4 or more ``pclk`` cycles after ``rst_n`` rises completes normally. One
+that begins earlier may still end with ``apb_pslverr``. A BIST start bit that is
+still 1 does not start a run, so you must write 0 and then 1.
+
+After ``presetn`` rises, an access that is already waiting is held with
+``apb_pready`` low until the APB side has left reset and the core side has
+finished any handshake that the reset cut, and then completes normally. A write
+to a core-side register that was in progress when ``presetn`` fell is done
+whole or not at all.
+
+``tap_tms`` must be 1 on the ``tck`` rising edge at which ``trst_n`` is
+released, as IEEE 1149.1 advises. Every TAP flop then keeps its reset state at
+that edge whether or not it has seen the release, and the TAP follows
+``tap_tms`` from the next edge.
+
+.. list-table:: Minimum reset lengths (pin held low)
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Minimum
+     - What sets it
+   * - ``rst_n``
+     - 48 ``clk`` cycles (45.3 ns)
+     - The ``clk`` logic is clear within three edges of the pin falling and is given
+       at least 32 cycles. The APB side must see the core reset for 4 ``pclk``
+       cycles (40 ns) to end a transfer in progress with an error. The 40 ns
+       binds, and 48 cycles keep 5 ns of margin.
+   * - ``presetn``
+     - 4 ``pclk`` cycles (40 ns)
+     - The APB side clears at its first edge. The core side must see the
+       request fall through its synchronizer and drop its acknowledge, which
+       takes 4 ``clk`` cycles and is covered.
+   * - ``trst_n``
+     - 10 ns
+     - Asynchronous clear. No clock is needed.
+
+Design for test
+===============
+
+The design has full scan. Synthesis maps flops to ``DFFHQNx*``, and a script
+swaps them for ``SDFHx1``. That cell has only a QN output, so a chain inverts at
+every flop and the chain definitions carry the parity. Each bank has
+four chains and the top has four, 36 in all. Chains 0 to 3 are the top's and
+chains 4+4b to 7+4b are bank b's, on ``scan_in[35:0]`` and ``scan_out[35:0]``.
+Chains are stitched in placement order, and each is within 2% of the longest
+chain at its level. A ``DLLx1`` lockup latch, transparent while its clock is
+low, is inserted wherever a chain passes from the ``clk`` tree to the ``pclk``
+tree or back. Clock gates are ``ICGx1`` cells behind ``rmu_clock_gate`` with
+their test enable on ``scan_en``, so gated flops shift.
+
+No flop clocked by ``tck`` is scanned. The TAP controls test, so a chain through
+it would change the controller's state while it runs the test. Its flops are
+also cleared asynchronously by ``trst_n``, and ASAP7 has no scan flop with an
+asynchronous clear. The synchronizers into the ``tck`` domain stay out too,
+because ``tck`` is not in phase with ``clk`` in ``shift``. The swap script must
+therefore skip every ``tck`` flop.
+
+The figures of the first synthesis are in runs/.
+
+Memory BIST
+===========
+
+Each bank has its own engine (``rmu_bist``), which tests all four macros at
+once, one operation per cycle at speed. The TAP starts all eight engines
+together, so all 32 macros run at once and BIST is the largest load on the
+supply. A BIST start is accepted only when no warp is outstanding and the
+reissue path is empty, and ``issue_ready`` stays low from the request until
+BIST ends, so BIST never meets functional traffic. The core-side sequence is as
+follows.
+
+1. A rising edge of the synchronized start bit makes a request pending, and
+   ``issue_ready`` falls at the next edge.
+2. The request waits two cycles for an issue already transferred to reach the
+   outstanding vector, then waits until the unit is idle (no warp outstanding,
+   every bank idle, skid buffer and output register empty).
+3. One ``bist_start`` pulse goes to all banks, and the run is active until every
+   bank reports done. Then ``issue_ready`` rises again.
+
+The cell array test is March C- extended, with solid backgrounds. Its four
+middle elements are the basic test sequences TP1 to TP4 with M = 3 reads from
+chapter 3 of *Development of Efficient Methods and Software System for Fault
+Modeling and Test Algorithm Construction in Nano-Scale Memory Devices*
+(G. A. Tshagharyan, abstract of a dissertation for the degree of candidate of
+technical sciences, Institute for Informatics and Automation Problems of the
+National Academy of Sciences of Armenia, Yerevan, 2019). That chapter reports dynamic read
+destructive and deceptive read destructive faults in FinFET bit cells that need
+three or more consecutive reads to appear. Each group of three reads is followed
+by a read of the same value at the start of the next element, which catches a
+deceptive fault that flips the cell on its third read. Without the extra reads
+the elements are March C-.
+
+The interface test follows. Bridges and opens on the lines between a memory and
+its user are analysed in section II of *A method for detecting faults of
+interface lines of embedded RAM* (A. V. Stepanov and A. A. Ivanyuk, Belarusian
+State University of Informatics and Radioelectronics). A solid background puts
+the same value on every data line, so it cannot excite a bridge between two data
+lines, and March C- alone points at a cell rather than a line. The engine
+therefore drives each line against its neighbours. Every March write has all
+mask bits on, so a separate element tests the write-mask lines, which the
+merge stage relies on to keep other fragments' lanes.
+
+.. list-table:: BIST operations (128 addresses, per macro, all macros in parallel)
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Element
+     - Operations
+     - Cycles
+   * - M0
+     - ⇑ (w0)
+     - 128
+   * - M1 (TP1)
+     - ⇑ (r0, w1, r1, r1, r1)
+     - 640
+   * - M2 (TP2)
+     - ⇑ (r1, w0, r0, r0, r0)
+     - 640
+   * - M3 (TP3)
+     - ⇓ (r0, w1, r1, r1, r1)
+     - 640
+   * - M4 (TP4)
+     - ⇓ (r1, w0, r0, r0, r0)
+     - 640
+   * - M5
+     - ⇓ (r0)
+     - 128
+   * - Data lines
+     - At address 0, walking one and then walking zero over the 64 bits, each
+       written with all mask bits on and read back
+     - 256
+   * - Address lines
+     - Write address 0 with pattern P0 and address 2^k with its own pattern Pk
+       for k = 0 to 6, then read all eight back
+     - 16
+   * - Write-mask lines
+     - Write background A (0x5555...), write ~A with no mask bit and read A,
+       then for each bit i write ~A with only mask bit i and read the word,
+       expecting only bit i changed
+     - 131
+   * - Total
+     -
+     - 3,219
+
+A run takes about 3,220 cycles, 3.0 us. Every read is compared with its expected
+word. On the first miscompare the engine records the macro, address and bit
+(the lowest failing macro at that read, then its lowest failing bit) and sets
+fail. The run continues to the end and then reports done. A corrupted cell is
+always first seen by the March elements at its own address, so it is reported
+exactly. During BIST the engine owns every macro pin through the multiplexers in
+``rmu_store``. Results hold until the next start or core reset, and the TAP
+reads them per bank.
+
+Power
+=====
+
+The bank's grid has M1 and M2 rails and M5 and M6 straps, with its power pins on
+M6. The top adds M7 straps and an M8 and M9 mesh. The bumps sit on one 50 um
+lattice over the L, with VDD and VSS alternating as a checkerboard, about 38
+sites. Same-rail bumps are therefore 70.7 um apart on the diagonal, and no point
+inside the lattice is more than 50 um from a bump of each rail. Each bump is given to sign-off as
+feed points along the M9 straps under its pad, not as one point, because M9 is
+thin and a single point adds about 1% of drop.
+
+Memory BIST on all 32 macros is the worst load, so power and IR drop are
+analysed on the BIST workload with each macro at 2 mW. Static drop must stay
+within 3% per rail at 1.25 times that draw. Static drop is linear in current, so
+this is 2.4% at the draw itself. The bank takes 0.8% and the top 1.6%, because
+the top's current travels up to 50 um from its bumps through M9, M8 and M7
+before it reaches a bank's M6 pins. The four macros alone draw 1.09 W/mm2 over a
+bank's area, so the top's share on this lattice is tight, and the IR run at both
+levels decides whether the M8 and M9 mesh must be denser.
+
+Budgets
+=======
+
+.. list-table:: Size budgets
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Level
+     - Cells, planned
+     - Cells, ceiling
+     - Macros
+     - Area
+   * - ``rmu_bank``
+     - 22,000
+     - 44,000
+     - 4
+     - 105 x 70 um at 54%
+   * - ``rmu`` own logic
+     - 17,000
+     - 34,000
+     - 8 banks
+     - hub 460 x 54 um, set by wiring
+   * - All
+     - 193,000
+     -
+     - 32
+     - L of about 95,000 um2
+
+The ceilings are twice the plan, because synthesis settings alone can move a
+count by half. The floorplan is sized for the planned counts, and the project's
+floorplan check holds each bank to its utilization in its slot.
+
+The figures of the first synthesis are in runs/.
