@@ -1,0 +1,204 @@
+// Reissue bus, skid buffer and output register
+
+module rmu_reissue_output #(
+  // Stall rises at two entries and three more beats are already read by then
+  parameter int SKID_DEPTH = 5
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [7:0]       bank_valid,
+  input  logic [7:0][2:0]  bank_slot,
+  input  logic [7:0][1:0]  bank_reg,
+  input  logic [7:0][1:0]  bank_group,
+  input  logic [7:0][7:0]  bank_lane_mask,
+  input  logic [7:0][255:0] bank_data,
+  input  logic [7:0]       bank_last,
+
+  input  logic             reissue_ready,
+  output logic             reissue_valid,
+  output logic [5:0]       reissue_warp,
+  output logic [1:0]       reissue_reg,
+  output logic [1:0]       reissue_group,
+  output logic [7:0]       reissue_lane_mask,
+  output logic [255:0]     reissue_data,
+  output logic             reissue_warp_ready,
+
+  output logic             stall,
+  output logic             clear_valid,
+  output logic [5:0]       clear_warp,
+  output logic             empty
+);
+
+  localparam int READS_IN_FLIGHT = 3;
+  localparam int STALL_LEVEL     = SKID_DEPTH - READS_IN_FLIGHT;
+  localparam int POINTER_WIDTH   = $clog2(SKID_DEPTH);
+
+  typedef struct packed {
+    logic [5:0]   warp;
+    logic [1:0]   reg_index;
+    logic [1:0]   group;
+    logic [7:0]   lane_mask;
+    logic [255:0] data;
+  } beat_t;
+
+  beat_t                          bus_beat;
+  logic                           bus_valid;
+  logic                           bus_last;
+  logic [2:0]                     bus_slot;
+  logic [2:0]                     bus_bank;
+
+  beat_t [SKID_DEPTH-1:0]         skid_beat;
+  logic  [SKID_DEPTH-1:0]         skid_last;
+  logic  [POINTER_WIDTH-1:0]      write_pointer;
+  logic  [POINTER_WIDTH-1:0]      read_pointer;
+  logic  [SKID_DEPTH-1:0]         level;
+  logic  [SKID_DEPTH-1:0]         level_next;
+  logic                           skid_empty;
+  logic                           push;
+  logic                           pop;
+
+  beat_t                          out_beat;
+  logic                           out_valid;
+  logic                           out_last;
+  logic                           out_load;
+  logic                           out_clk;
+
+  // OR the bank terms, which are zero while their valid is low
+  always_comb begin
+    bus_valid = 1'b0;
+    bus_last  = 1'b0;
+    bus_slot  = '0;
+    bus_bank  = '0;
+    bus_beat  = '0;
+    for (int b = 0; b < 8; b++) begin
+      bus_valid          = bus_valid | bank_valid[b];
+      bus_last           = bus_last | bank_last[b];
+      bus_slot           = bus_slot | bank_slot[b];
+      bus_bank           = bus_bank | (bank_valid[b] ? 3'(b) : 3'd0);
+      bus_beat.reg_index = bus_beat.reg_index | bank_reg[b];
+      bus_beat.group     = bus_beat.group | bank_group[b];
+      bus_beat.lane_mask = bus_beat.lane_mask | bank_lane_mask[b];
+      bus_beat.data      = bus_beat.data | bank_data[b];
+    end
+    bus_beat.warp = {bus_slot, bus_bank};
+  end
+
+  // Bypass the skid while it is empty and the output register is free
+  assign out_load   = !out_valid || reissue_ready;
+  assign skid_empty = !level[0];
+  assign pop        = !skid_empty && out_load;
+  assign push       = bus_valid && !(out_load && skid_empty);
+
+  // Keep the occupancy as a thermometer so that the stall compare is one bit
+  always_comb begin
+    level_next = level;
+    if (push && !pop) begin
+      level_next = {level[SKID_DEPTH-2:0], 1'b1};
+    end else if (pop && !push) begin
+      level_next = {1'b0, level[SKID_DEPTH-1:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level         <= '0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      level <= level_next;
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_WIDTH'(SKID_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_WIDTH'(SKID_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // Write one entry a beat through its own clock gate
+  for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_entry
+    logic  entry_clk;
+    beat_t entry_beat;
+    logic  entry_last;
+
+    rmu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == POINTER_WIDTH'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_beat <= bus_beat;
+      entry_last <= bus_last;
+    end
+
+    assign skid_beat[e] = entry_beat;
+    assign skid_last[e] = entry_last;
+  end
+
+  // Stop the bank reads while the skid fills
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= level_next[STALL_LEVEL-1];
+    end
+  end
+
+  // Hold the output register while reissue_ready is low
+  rmu_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_beat <= skid_empty ? bus_beat : skid_beat[read_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_last  <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= !skid_empty || bus_valid;
+      out_last  <= skid_empty ? bus_last : skid_last[read_pointer];
+    end
+  end
+
+  assign reissue_valid      = out_valid;
+  assign reissue_warp       = out_beat.warp;
+  assign reissue_reg        = out_beat.reg_index;
+  assign reissue_group      = out_beat.group;
+  assign reissue_lane_mask  = out_beat.lane_mask;
+  assign reissue_data       = out_beat.data;
+  assign reissue_warp_ready = out_last;
+
+  // Free the outstanding bit of a warp whose last beat left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= out_valid && out_last && reissue_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_warp <= out_beat.warp;
+  end
+
+  assign empty = skid_empty && !out_valid;
+
+  // Check the bus and the skid bound
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((bank_valid & (bank_valid - 8'd1)) == 8'd0);
+      assert (!(push && !pop && level[SKID_DEPTH-1]));
+    end
+  end
+
+endmodule
