@@ -62,6 +62,7 @@ module rmu (
   // Resets
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_core_ready;
   logic bank_rst_n;
 
   // Return trunks
@@ -144,6 +145,16 @@ module rmu (
     .reset_in_n  (presetn),
     .test_mode   (test_mode),
     .reset_out_n (apb_rst_n)
+  );
+
+  // Show a core reset to the APB side
+  // The flag falls with rst_n at once, so a transfer that meets a core reset
+  // fails even while its acknowledge is still crossing.
+  rmu_reset_sync u_core_reset_apb_sync (
+    .clk         (pclk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (apb_core_ready)
   );
 
   // Register the bank reset once on its way to the far banks
@@ -333,7 +344,7 @@ module rmu (
     .prdata        (apb_prdata),
     .pready        (apb_pready),
     .pslverr       (apb_pslverr),
-    .core_ready    (bank_rst_n),
+    .core_ready    (apb_core_ready),
     .request       (apb_request),
     .request_index (apb_request_index),
     .request_write (apb_request_write),

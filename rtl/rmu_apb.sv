@@ -31,8 +31,8 @@ module rmu_apb (
   } state_t;
 
   state_t state;
-  logic   core_ready_synced;
   logic   acknowledge_synced;
+  logic [31:0] read_word;
   logic   access;
   logic   is_id;
   logic   is_writable;
@@ -44,13 +44,7 @@ module rmu_apb (
   logic   abort;
   logic   complete;
 
-  // Bring the core state into the APB clock
-  rmu_sync u_core_ready_sync (
-    .clk      (pclk),
-    .data_in  (core_ready),
-    .data_out (core_ready_synced)
-  );
-
+  // Bring the acknowledge into the APB clock
   rmu_sync u_acknowledge_sync (
     .clk      (pclk),
     .data_in  (acknowledge),
@@ -66,11 +60,11 @@ module rmu_apb (
 
   // Answer at once, or forward to the core while it is out of reset
   assign access        = psel && penable && !pready;
-  assign start_request = state == IDLE && access && !bad_access && !is_id && core_ready_synced;
+  assign start_request = state == IDLE && access && !bad_access && !is_id && core_ready;
   assign respond_now   = state == IDLE && access && !start_request;
   assign respond_error = bad_access || !is_id;
-  assign abort         = state == WAIT_ACKNOWLEDGE && !core_ready_synced;
-  assign complete      = state == WAIT_ACKNOWLEDGE && core_ready_synced && acknowledge_synced;
+  assign abort         = state == WAIT_ACKNOWLEDGE && !core_ready;
+  assign complete      = state == WAIT_ACKNOWLEDGE && core_ready && acknowledge_synced;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -115,12 +109,17 @@ module rmu_apb (
   // Read data
   always_ff @(posedge pclk) begin
     if (respond_now) begin
-      prdata <= respond_error ? 32'd0 : ID_VALUE;
+      read_word <= respond_error ? 32'd0 : ID_VALUE;
     end else if (abort) begin
-      prdata <= 32'd0;
+      read_word <= 32'd0;
     end else if (complete) begin
-      prdata <= {16'd0, read_data};
+      read_word <= {16'd0, read_data};
     end
   end
+
+  // Zero the data of a failed transfer
+  // core_ready falls without regard to pclk, so at the edge where it falls
+  // pslverr and the data register may take different decisions.
+  assign prdata = pslverr ? 32'd0 : read_word;
 
 endmodule
