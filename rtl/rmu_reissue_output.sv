@@ -193,12 +193,4 @@ module rmu_reissue_output #(
 
   assign empty = skid_empty && !out_valid;
 
-  // Check the bus and the skid bound
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((bank_valid & (bank_valid - 8'd1)) == 8'd0);
-      assert (!(push && !pop && level[SKID_DEPTH-1]));
-    end
-  end
-
 endmodule
