@@ -57,6 +57,10 @@ module rmu_bank #(
   output logic [5:0]   bist_bit
 );
 
+  logic         issue_stage_valid;
+  logic [2:0]   issue_stage_slot;
+  logic [31:0]  issue_stage_mask;
+
   logic         stage_valid;
   logic         stage_port;
   logic         stage_first;
@@ -95,6 +99,17 @@ module rmu_bank #(
 
   // Chains are stitched after synthesis
   assign scan_out = 4'b0000;
+
+  // Register the issue at the pins
+  // The issue arrives late from the top's outstanding check, so it goes
+  // straight into flops and the table is written one edge later. The flops
+  // have no reset because the top holds issue_valid low for the whole bank
+  // reset, so they are clear before the reset ends.
+  always_ff @(posedge clk) begin
+    issue_stage_valid <= issue_valid;
+    issue_stage_slot <= issue_slot;
+    issue_stage_mask <= issue_mask;
+  end
 
   rmu_bank_input #(
     .INBUF_DEPTH (INBUF_DEPTH)
@@ -136,9 +151,9 @@ module rmu_bank #(
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .issue_valid      (issue_valid),
-    .issue_slot       (issue_slot),
-    .issue_mask       (issue_mask),
+    .issue_valid      (issue_stage_valid),
+    .issue_slot       (issue_stage_slot),
+    .issue_mask       (issue_stage_mask),
     .stage_valid      (stage_valid),
     .stage_port       (stage_port),
     .stage_first      (stage_first),

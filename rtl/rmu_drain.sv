@@ -36,8 +36,10 @@ module rmu_drain (
   logic [3:0]   queue_dest [8];
   logic [1:0]   queue_length [8];
   logic [3:0]   count;
-  logic [3:0]   count_kept;
-  logic [3:0]   write_index;
+  logic [3:0]   count_held;
+  logic [3:0]   count_shifted;
+  logic         request_held;
+  logic         request_shifted;
   logic [1:0]   complete_length;
 
   logic         sequence_active;
@@ -93,46 +95,63 @@ module rmu_drain (
 
   // Completion queue
   // Entry 0 is the head offered to the arbiter, and its length field drives
-  // reissue_length. Completion arrives late from the merge stage, so the
-  // slot and destination are written at the write index in every cycle
-  // (that entry is empty) and only the count and the length wait for it.
-  assign count_kept = count - 4'(reissue_grant);
-  assign write_index = count_kept;
+  // reissue_length. The next value of every entry, of the count and of the
+  // request is formed for a held and for a shifted queue, and the late grant
+  // selects one of the two at the flop. Completion also arrives late, so the
+  // slot and destination are written at the tail in every cycle (that entry
+  // is empty) and only the count and the length wait for it.
   assign complete_length = length_of(complete_dest);
 
   for (genvar i = 0; i < 8; i++) begin : g_queue
     localparam int Behind = (i < 7) ? i + 1 : i;
 
+    logic       tail_held;
+    logic       tail_shifted;
+    logic [2:0] slot_held;
+    logic [2:0] slot_shifted;
+    logic [3:0] dest_held;
+    logic [3:0] dest_shifted;
+    logic [1:0] length_held;
+    logic [1:0] length_shifted;
+
+    assign tail_held = count == 4'(i);
+    assign tail_shifted = count == 4'(i + 1);
+
+    assign slot_held = tail_held ? complete_slot : queue_slot[i];
+    assign slot_shifted = tail_shifted ? complete_slot : queue_slot[Behind];
+    assign dest_held = tail_held ? complete_dest : queue_dest[i];
+    assign dest_shifted = tail_shifted ? complete_dest : queue_dest[Behind];
+    assign length_held = (complete && tail_held) ? complete_length : queue_length[i];
+    assign length_shifted = (complete && tail_shifted) ? complete_length : queue_length[Behind];
+
     always_ff @(posedge clk) begin
-      if (write_index == 4'(i)) begin
-        queue_slot[i] <= complete_slot;
-        queue_dest[i] <= complete_dest;
-      end else if (reissue_grant) begin
-        queue_slot[i] <= queue_slot[Behind];
-        queue_dest[i] <= queue_dest[Behind];
-      end
+      queue_slot[i] <= reissue_grant ? slot_shifted : slot_held;
+      queue_dest[i] <= reissue_grant ? dest_shifted : dest_held;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_length[i] <= '0;
-      end else if (complete && write_index == 4'(i)) begin
-        queue_length[i] <= complete_length;
-      end else if (reissue_grant) begin
-        queue_length[i] <= queue_length[Behind];
+      end else begin
+        queue_length[i] <= reissue_grant ? length_shifted : length_held;
       end
     end
   end
 
   assign reissue_length = queue_length[0];
 
+  assign count_held = complete ? count + 4'd1 : count;
+  assign count_shifted = complete ? count : count - 4'd1;
+  assign request_held = complete || count != '0;
+  assign request_shifted = complete || count != 4'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       reissue_request <= 1'b0;
     end else begin
-      count <= complete ? count_kept + 4'd1 : count_kept;
-      reissue_request <= complete || count_kept != '0;
+      count <= reissue_grant ? count_shifted : count_held;
+      reissue_request <= reissue_grant ? request_shifted : request_held;
     end
   end
 
@@ -242,7 +261,7 @@ module rmu_drain (
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= !complete && count_kept == '0 && !current_active && !read_enable && !fetch_valid;
+      idle <= !complete && count == '0 && !current_active && !read_enable && !fetch_valid;
     end
   end
 

@@ -69,6 +69,8 @@ module rmu_merge (
   logic [1:0]  write_group;
   logic [1:0]  write_reg;
   logic [3:0]  write_dest;
+  logic [31:0] write_word;
+  logic [31:0] query_word;
   logic        write_clk;
 
   // Compare the beat with every slot, then select its slot
@@ -110,6 +112,9 @@ module rmu_merge (
                        | ((beat_lanes != '0) ? 4'(1) << stage_reg : 4'b0000);
 
   // Slot state and masks
+  // An issue write takes priority over every merge update of its slot. A
+  // beat merged in the same cycle still sees the slot free and is dropped,
+  // which only a fragment sent with its issue can meet.
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic        expected_clk;
     logic [31:0] expected_mask;
@@ -155,16 +160,22 @@ module rmu_merge (
           written[s][r] <= '0;
           dest[s][r] <= 1'b0;
         end else if (write_enable && write_slot == 3'(s) && write_reg == 2'(r)) begin
-          written[s][r][8 * write_group +: 8] <= written[s][r][8 * write_group +: 8] | write_lanes;
+          written[s][r] <= written[s][r] | write_word;
           dest[s][r] <= dest[s][r] || write_lanes != '0;
         end
       end
     end
   end
 
+  // Place the written lanes at their group
+  // Yosys mishandles a part-select with a variable offset on the left of an
+  // assignment to an array element, so the lanes are shifted into a word.
+  assign write_word = 32'(write_lanes) << (8 * write_group);
+
   // Add the destination still in the store write register
   assign write_dest = (write_enable && write_lanes != '0) ? 4'(1) << write_reg : 4'b0000;
-  assign lane_query = written[lane_query_slot][lane_query_reg][8 * lane_query_group +: 8];
+  assign query_word = written[lane_query_slot][lane_query_reg];
+  assign lane_query = 8'(query_word >> (8 * lane_query_group));
 
   // Drop flag of the fragment in flight
   always_ff @(posedge clk) begin
