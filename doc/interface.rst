@@ -201,7 +201,9 @@ dropped. Otherwise the warp becomes outstanding and its bank's slot starts
 merging with the issue's mask as the expected mask. A new issue for the warp is
 an error up to and including the edge that transfers the warp's last reissue
 beat, and is accepted from the next edge on. The scheduler sends a warp's
-traversal query only after its issue transfer.
+traversal query only after its issue transfer, so the first beat of a fragment
+is transferred at least one cycle after its warp's issue. A beat transferred
+in the same cycle as its warp's issue is dropped and counted in FREE_SLOT_b.
 
 Returns and credits
 ===================

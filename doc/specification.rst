@@ -89,10 +89,14 @@ The first beat leaves 8 cycles after the last return beat, against a limit of
 floorplanning adds. The read at edge 6 comes two edges after the last write,
 so the store needs no bypass.
 
-An issue takes one register less than a beat. An issue transferred at edge i
-writes its slot at edge i+1, while a beat transferred at edge i reaches the
-merge stage at edge i+2. A fragment may therefore start in the same cycle as
-its issue.
+An issue and a beat take the same number of registers. An issue transferred at
+edge i is checked by the gate, registered at the bank's input at edge i+1 and
+writes its slot at edge i+2, the edge at which a beat transferred at edge i
+reaches the merge stage. Its first fragment must therefore start at least one
+cycle after the issue transfer, which the scheduler guarantees because it
+sends the traversal query only after the issue. A beat that arrives with its
+issue sees the slot free and is dropped, because the issue's write takes
+priority in the merge table.
 
 Return flow control
 ===================
