@@ -1,0 +1,151 @@
+# Ammannia-RMU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+
+# Pin the thread count so that placement repeats exactly
+NUM_CORES := 8
+
+RTL := $(sort $(wildcard rtl/*.sv))
+LEVELS := rmu_bank rmu
+
+# Platform exclusions plus DFFHQx4, which has no scan twin. The platform
+# overwrites this list, so it goes on the command line of the synthesis make.
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: help synth-bank place-bank abstract-bank synth-top place-top timing-bank timing-top \
+  ci-flow check-floorplan model ci FORCE
+
+help:
+	@echo "targets: ci synth-bank place-bank abstract-bank synth-top place-top ci-flow check-floorplan model"
+
+# Keep every stage's stamp and database between runs
+.SECONDARY:
+
+FORCE:
+
+# Synthesis with ORFS, redone when the RTL or the settings change. The clock
+# period for ABC is a setting, so the constraints are left out.
+$(BUILD)/%/synth.hash: FORCE
+	@flow/stamp.sh $@ $(RTL) flow/common.mk $(wildcard flow/$*/*.mk flow/$*/canonicalize.tcl) -- $(ORFS_DONT_USE)
+
+$(BUILD)/%/synth/1_synth.v: $(BUILD)/%/synth.hash
+	@echo "flow: $* synthesis"
+	@rm -rf $(BUILD)/$*/orfs
+	@mkdir -p $(BUILD)/$*/synth $(BUILD)/$*/logs
+	@start=$$(date +%s); \
+	MAKEFLAGS= make -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+	  WORK_HOME=$(abspath $(BUILD))/$*/orfs FLOW_VARIANT=base \
+	  NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(ORFS_DONT_USE)" \
+	  do-yosys-canonicalize do-yosys > $(BUILD)/$*/logs/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start ))" > $(BUILD)/$*/logs/synth.time
+	@cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	@cp $(BUILD)/$*/orfs/reports/asap7/$*/base/synth_stat.txt $(BUILD)/$*/synth/
+	@awk '$$NF == "cells" { print "flow: $* synthesized to " $$1 " cells" }' $(BUILD)/$*/synth/synth_stat.txt
+	@cat $(BUILD)/$*/logs/synth.time
+
+# Stage runner: level, stage, script, then extra environment settings
+define run_stage
+	@echo "flow: $(1) $(2)"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@start=$$(date +%s); \
+	env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(BUILD))/$(1) \
+	  EXCERPT_DIR=$(abspath $(BUILD))/flow/reports NUM_CORES=$(NUM_CORES) DESIGN=$(1) $(4) \
+	  openroad -no_init -no_splash -exit $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2).log | tail -20; exit 1; }; \
+	grep -E "^(floorplan:|scan:|timing:|place:|pdn:|abstract:|level |wns_ps|tns_ps|hold_wns_ps|cells |[a-z]+_pct|[a-z_]+_um2)" \
+	  $(BUILD)/$(1)/logs/$(2).log || true; \
+	echo "$(2) $$(( $$(date +%s) - start ))" > $(BUILD)/$(1)/logs/$(2).time; \
+	cat $(BUILD)/$(1)/logs/$(2).time
+endef
+
+# Top-level stages read the placed bank's abstract
+TOP_VIEWS := BANK_LEF=$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank.lef \
+  BANK_LIB=$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank_slow.lib
+stage_views = $(if $(filter rmu,$(1)),$(TOP_VIEWS))
+bank_lef = $(if $(filter rmu,$(1)),$(BUILD)/rmu_bank/abstract/rmu_bank.lef)
+bank_lib = $(if $(filter rmu,$(1)),$(BUILD)/rmu_bank/abstract/rmu_bank_slow.lib)
+
+# Floorplan
+$(BUILD)/%/floorplan.hash: $(BUILD)/%/synth/1_synth.v FORCE
+	@flow/stamp.sh $@ $< flow/load.tcl flow/$*/floorplan.tcl $(call bank_lef,$*)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash
+	$(call run_stage,$*,floorplan,flow/$*/floorplan.tcl,NETLIST=$(abspath $(BUILD))/$*/synth/1_synth.v $(call stage_views,$*))
+
+# Power grid
+$(BUILD)/%/pdn.hash: $(BUILD)/%/floorplan.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/floorplan.hash flow/load.tcl flow/$*/pdn.tcl
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.hash
+	$(call run_stage,$*,pdn,flow/$*/pdn.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/floorplan.odb $(call stage_views,$*))
+
+# Scan flop swap
+$(BUILD)/%/scan.hash: $(BUILD)/%/pdn.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/pdn.hash flow/load.tcl flow/scan_swap.tcl
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.hash
+	$(call run_stage,$*,scan,flow/scan_swap.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/pdn.odb $(call stage_views,$*))
+
+# Placement
+$(BUILD)/%/place.hash: $(BUILD)/%/scan.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/scan.hash flow/load.tcl flow/place.tcl $(wildcard constraints/$*/*.sdc) $(call bank_lib,$*)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.hash
+	$(call run_stage,$*,place,flow/place.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/scan.odb SDC=constraints/$*/func.sdc $(call stage_views,$*))
+
+# Timing at placement, slow corner, functional mode
+$(BUILD)/%/timing.hash: $(BUILD)/%/place.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/place.hash flow/load.tcl flow/timing.tcl $(wildcard constraints/$*/*.sdc) $(call bank_lib,$*)
+
+$(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/timing.hash
+	$(call run_stage,$*,timing,flow/timing.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/place.odb SDC=constraints/$*/func.sdc $(call stage_views,$*))
+
+# Bank abstract: LEF from the placed bank, and a timing view for each corner
+# (slow, fast, typical), each in a session of its own
+$(BUILD)/rmu_bank/abstract.hash: $(BUILD)/rmu_bank/place.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/rmu_bank/place.hash flow/load.tcl flow/rmu_bank/abstract.tcl $(wildcard constraints/rmu_bank/*.sdc)
+
+$(BUILD)/rmu_bank/abstract/rmu_bank.lef: $(BUILD)/rmu_bank/abstract.hash
+	$(call run_stage,rmu_bank,abstract_slow,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/place.odb LIB_CORNER=SS VIEW=slow SDC=constraints/rmu_bank/func.sdc)
+	$(call run_stage,rmu_bank,abstract_fast,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/place.odb LIB_CORNER=FF VIEW=fast SDC=constraints/rmu_bank/func.sdc)
+	$(call run_stage,rmu_bank,abstract_typical,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/place.odb LIB_CORNER=TT VIEW=typical SDC=constraints/rmu_bank/func.sdc)
+
+$(BUILD)/rmu_bank/abstract/rmu_bank_slow.lib: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
+
+# Level targets
+synth-bank: $(BUILD)/rmu_bank/synth/1_synth.v
+place-bank: $(BUILD)/rmu_bank/place.odb
+timing-bank: $(BUILD)/rmu_bank/reports/place_summary.txt
+abstract-bank: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
+synth-top: $(BUILD)/rmu/synth/1_synth.v
+place-top: abstract-bank $(BUILD)/rmu/place.odb
+timing-top: place-top $(BUILD)/rmu/reports/place_summary.txt
+
+# CI: the bank through placement, with its timing checks and the floorplan check
+CI_STAGES := synth floorplan pdn scan place timing
+ci-flow: timing-bank
+	@cd $(BUILD)/rmu_bank/logs && cat $(addsuffix .time,$(CI_STAGES)) | awk '{ total += $$2; print "flow: " $$1 " " $$2 " s" } END { print "flow: total " total " s" }'
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=rmu_bank
+
+# Floorplan targets of the placed design and the flow's settings
+CHECK_LEVELS = $(or $(LEVEL),$(foreach level,$(LEVELS),$(if $(wildcard $(BUILD)/$(level)/place.odb),$(level))))
+check-floorplan:
+	@test -n "$(CHECK_LEVELS)" || { echo "check-floorplan: no placed level"; exit 1; }
+	@for level in $(CHECK_LEVELS); do \
+	  env FLOW_HOME=$(FLOW_HOME) LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/$$level FLOW_DIR=$(CURDIR)/flow \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || exit 1; \
+	done
+
+model:
+	bash model/run_models.sh
+
+# The test command of the README: function checks, the bank's flow and the early sign-off of both levels
+ci:
+	bash scripts/ci.sh

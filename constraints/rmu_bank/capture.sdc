@@ -1,0 +1,13 @@
+# Bank scan capture at speed
+
+set constraints_dir [file dirname [info script]]
+
+set core_period 943
+source [file join $constraints_dir clock.sdc]
+
+# Hold scan enable low for the capture pulses
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints_dir boundary.sdc]
+source [file join $constraints_dir ports.sdc]
+source [file join $constraints_dir scan.sdc]

@@ -1,0 +1,162 @@
+# Top floorplan
+
+source $::env(FLOW_DIR)/load.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDefUnits]
+set bank_master [[ord::get_db] findMaster rmu_bank]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set banks [lmap inst [$block getInsts] {expr {[$inst getMaster] eq $bank_master ? $inst : [continue]}}]
+
+# Count the wires that cross the hub between B1 and B2: the trunk that every
+# bank shares, one reissue bus, and the own signals of B2 and B3
+set reference [lindex $banks 0]
+set other [lindex $banks 1]
+set trunk 0
+set bus 0
+set own 0
+foreach iterm [$reference getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
+  set name [[$iterm getMTerm] getName]
+  if {[[$other findITerm $name] getNet] eq $net} {
+    incr trunk
+  } elseif {[string match reissue_* $name] && [$iterm isOutputSignal]} {
+    incr bus
+  } else {
+    incr own
+  }
+}
+set hub_wires [expr {$trunk + $bus + 2 * $own}]
+
+# Size the hub for half of the M4 and M6 tracks
+set tracks_per_um 0.0
+foreach layer {M4 M6} {
+  set pitch [expr {[[$tech findLayer $layer] getPitch] / double($dbu)}]
+  set tracks_per_um [expr {$tracks_per_um + 1.0 / $pitch}]
+}
+set row_height 0.27
+set hub_height [expr {ceil($hub_wires / (0.5 * $tracks_per_um) / $row_height) * $row_height}]
+puts [format "floorplan: hub wires %d (trunk %d, reissue bus %d, own %d x 2), hub %.2f um tall" \
+  $hub_wires $trunk $bus $own $hub_height]
+
+# Lay the banks out: B0 to B3 below the hub, B4 to B7 in the short leg above
+# it at the west
+# Step the banks on the 48 nm grid that place_macro snaps them to, so that
+# no channel grows past 9.72 um, and keep 36 rows between B4 and B6
+set snap 0.048
+set bank_pitch [expr {floor(($bank_width + 9.72) / $snap) * $snap}]
+set channel [expr {$bank_pitch - $bank_width}]
+set row_channel 9.72
+set margin 2.16
+set row_width [expr {3 * $bank_pitch + $bank_width}]
+set leg_width [expr {$bank_pitch + $bank_width}]
+
+# Leave one row height spare at the east, since the core snaps inwards to the sites
+set die_width [expr {$row_width + 2 * $margin + $row_height}]
+set hub_bottom [expr {$margin + $bank_height}]
+set hub_top [expr {$hub_bottom + $hub_height}]
+set die_height [expr {$hub_top + 2 * $bank_height + $row_channel + $margin}]
+set notch_left [expr {$leg_width + 2 * $margin}]
+puts [format "floorplan: die %.2f x %.2f um, notch from x %.2f and y %.2f, channels %.2f um" \
+  $die_width $die_height $notch_left $hub_top $channel]
+
+# Draw the L with the notch at the north-east
+set outline [list 0 0 $die_width 0 $die_width $hub_top $notch_left $hub_top $notch_left $die_height 0 $die_height]
+set core_outline [list $margin $margin [expr {$die_width - $margin}] $margin \
+  [expr {$die_width - $margin}] [expr {$hub_top - $margin}] [expr {$notch_left - $margin}] [expr {$hub_top - $margin}] \
+  [expr {$notch_left - $margin}] [expr {$die_height - $margin}] $margin [expr {$die_height - $margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $core_outline
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Route the top up to M7, the only layer it has over a bank
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Place each bank by its index, with its pin edge on the hub. The bank is
+# drawn with its pins on the south edge, so the lower row is mirrored.
+foreach bank $banks {
+  regexp {g_bank\\?\[(\d)} [$bank getName] -> index
+  if {$index < 4} {
+    set x [expr {$margin + $index * $bank_pitch}]
+    set y $margin
+    set orientation MX
+  } else {
+    set column [expr {$index % 2}]
+    set row [expr {($index - 4) / 2}]
+    set x [expr {$margin + $column * $bank_pitch}]
+    set y [expr {$hub_top + $row * ($bank_height + $row_channel)}]
+    set orientation R0
+  }
+  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
+  puts [format "floorplan: B%d at %.2f %.2f %s" $index $x $y $orientation]
+}
+
+# Keep cells 1 um off every bank, and end rows there
+set keep_out 1.08
+set halo [expr {round($keep_out * $dbu)}]
+foreach bank $banks {
+  set box [$bank getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $keep_out -halo_width_y $keep_out
+
+# Split the tie cells so that each drives its own neighbourhood
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  repair_tie_fanout -separation 0 $tie
+}
+
+# Spread a group of pins evenly over a stretch of one edge. ioPlacer stops on
+# the L outline, so pins are placed one by one on the tracks of M5 (south and
+# north) or M4 (west).
+proc place_group {names side low high} {
+  global die_height
+  set names [lsort -dictionary $names]
+  set step [expr {($high - $low) / [llength $names]}]
+  set position [expr {$low + $step / 2}]
+  foreach name $names {
+    switch $side {
+      south { place_pin -pin_name $name -layer M5 -location [list $position 0] -pin_size {0.024 0.4} }
+      north { place_pin -pin_name $name -layer M5 -location [list $position $die_height] -pin_size {0.024 0.4} }
+      west { place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.4 0.024} }
+    }
+    set position [expr {$position + $step}]
+  }
+  puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um" [llength $names] $side $low $high]
+}
+
+proc ports {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+# Return port 0 enters under B0 and port 1 under B1
+place_group [ports ret0_*] south $margin [expr {$margin + $bank_width}]
+place_group [ports ret1_*] south [expr {$margin + $bank_width + $channel}] [expr {$margin + $leg_width}]
+
+# Issue, reissue, clk and rst_n on the west edge at the hub, facing the register file
+place_group [concat clk rst_n [ports issue_*] [ports reissue_*]] west $hub_bottom $hub_top
+
+# APB, TAP and test on the north edge of the short leg
+set north_pins [concat pclk presetn [ports apb_*] tck trst_n [ports tap_*] test_mode scan_en [ports scan_*]]
+place_group [lsort -unique $north_pins] north $margin [expr {$margin + $leg_width}]
+
+# Fail on any pin left unplaced
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: pin [$bterm getName] is not placed"
+  }
+}
+
+write_db $build_dir/floorplan.odb
