@@ -2,10 +2,9 @@
 Ammannia-RMU design review
 ==========================
 
-Before design work began, the plan was reviewed by engineers who had no part
-in it and had only the requirements and the plan. They worked concrete cases
-through it, recomputed its budgets, and reported only faults that they could
-show with a failing case. The plan was then fixed. Each row gives the failing
+Before design work began, the plan was reviewed against the requirements
+alone. Concrete cases were worked through it, its budgets were recomputed, and
+only faults that a failing case shows were kept. The plan was then fixed. Each row gives the failing
 case, its severity, the fix (or the reason for none), and the testbench run
 (``rmu_tb +test=NAME``) or flow run that covers it. The figures that the fixes
 rely on are derived in *Ammannia-RMU specification*.

@@ -248,6 +248,44 @@ arrive, and ``SKID_DEPTH`` is 2 + 3 = 5. Each register stage added on the
 reissue bus or the stall wire adds one beat in flight and one entry. The warp-ready strobe
 goes with the warp's last beat and frees its outstanding bit.
 
+Protocol models
+===============
+
+The merge protocol and the merge and drain pipeline are model-checked in
+Murphi before and beside the RTL (``make model``, about 15 minutes, outside
+CI). The message model holds two warps of one bank, two lane groups of one lane
+each, two result registers and two credits per port, and treats any message
+that a state does not expect as an error. The pipeline model is cycle by cycle
+with every table of one bank, two lanes, two registers and two buffer entries
+per port (four in a second configuration). Both check ownership of slots and
+store, the data and lane mask of every reissued lane, beat order, completion at
+most once per issue, credits, and that no warp hangs once all its fragments
+have arrived. Nineteen seeded faults are each caught by the property expected
+for them.
+
+The models settled these rules, which the RTL and the bench follow:
+
+* A dropped first beat still opens its port's in-flight register with the
+  dropped flag set, so the rest of the fragment is ignored and the fragment is
+  counted once.
+* A warp can complete with no written lane, when every beat of its fragments
+  falls in a lane group without a lane of its mask. It then drains as register
+  0: four beats with lane mask 0, the last with the warp-ready strobe.
+* Each bank keeps a count of credits owed per port, loaded with
+  ``INBUF_DEPTH/2`` by the reset and raised by every freed entry. The credit
+  flop pulses while the count is not zero, so a pulse for an entry freed while
+  the initial credits go out is never lost.
+* The senders must leave reset no later than the bank's own reset register
+  releases, or they miss the first credit pulses.
+* The conflict counters see a duplicate fragment only until the warp's next
+  issue. A duplicate that reaches the merge stage after the re-issue merges into
+  the new instance, so the senders must not send one.
+* The skid buffer needs the stall level plus three entries. With the stall
+  raised at two entries that is five, and four overflows.
+
+The models leave out eight banks, the crossbar, round-robin between banks on
+the reissue bus, memory BIST, APB and counter values, which the bench covers.
+
 Floorplan
 =========
 
