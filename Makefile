@@ -18,7 +18,7 @@ LEVELS := rmu_bank rmu
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: help synth-bank place-bank abstract-bank synth-top place-top timing-bank timing-top \
-  ci-flow check-floorplan model ci FORCE
+  ci-flow check-floorplan model ci pictures FORCE
 
 help:
 	@echo "targets: ci synth-bank place-bank abstract-bank synth-top place-top ci-flow check-floorplan model"
@@ -149,3 +149,11 @@ model:
 # The test command of the README: function checks, the bank's flow and the early sign-off of both levels
 ci:
 	bash scripts/ci.sh
+
+# Layout pictures of the placed levels for runs/
+pictures:
+	@for level in rmu_bank rmu; do \
+	  env QT_QPA_PLATFORM=offscreen ODB=$(BUILD)/$$level/place.odb PNG=runs/$${level}_place.png WIDTH=640 \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 || exit 1; \
+	  echo "pictures: runs/$${level}_place.png"; \
+	done

@@ -11,7 +11,9 @@ global_placement -timing_driven -routability_driven -density 0.62
 estimate_parasitics -placement
 repair_design
 
-detailed_placement
+# Let legalization reach past a bank's halo, since the top's channels are
+# narrower than the default search window
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 

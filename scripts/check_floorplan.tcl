@@ -238,7 +238,8 @@ if {$level eq "rmu"} {
     check "channel B$lower to B$upper" [expr {$gap > 0 && $gap <= 10.0}] [format "%.2f um" $gap]
   }
 
-  # Pins by interface: returns south under B0 and B1, issue, reissue, clk and
+  # Pins by interface: returns south under B0 and B1 (the credits of B2 and B3
+  # under their own banks), issue, reissue, clk and
   # rst_n west at the hub, the rest north over the short leg
   set return_right [lindex [dict get $bank_boxes 1] 2]
   set misplaced {}
@@ -246,7 +247,10 @@ if {$level eq "rmu"} {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    if {[string match ret* $name]} {
+    if {[regexp {^ret[01]_credit\[([23])\]$} $name -> bank]} {
+      set bank_box [dict get $bank_boxes $bank]
+      set placed [expr {[pin_side $bterm $die] eq "south" && [$box xMin] >= [lindex $bank_box 0] && [$box xMax] <= [lindex $bank_box 2]}]
+    } elseif {[string match ret* $name]} {
       set placed [expr {[pin_side $bterm $die] eq "south" && [$box xMax] <= $return_right}]
     } elseif {[string match issue_* $name] || [string match reissue_* $name] || $name in {clk rst_n}} {
       set placed [expr {[pin_side $bterm $die] eq "west" && [$box yMin] >= $hub_bottom && [$box yMax] <= $hub_top}]

@@ -141,8 +141,17 @@ proc ports {pattern} {
 }
 
 # Return port 0 enters under B0 and port 1 under B1
-place_group [ports ret0_*] south $margin [expr {$margin + $bank_width}]
-place_group [ports ret1_*] south [expr {$margin + $bank_width + $channel}] [expr {$margin + $leg_width}]
+# The credits of B2 and B3 leave under their own banks, because their flops
+# drive the pins with no top register and the run to B0 costs 460 ps.
+set far_credits {ret0_credit[2] ret1_credit[2] ret0_credit[3] ret1_credit[3]}
+set ret0_pins [lmap name [ports ret0_*] {expr {$name in $far_credits ? [continue] : $name}}]
+set ret1_pins [lmap name [ports ret1_*] {expr {$name in $far_credits ? [continue] : $name}}]
+place_group $ret0_pins south $margin [expr {$margin + $bank_width}]
+place_group $ret1_pins south [expr {$margin + $bank_width + $channel}] [expr {$margin + $leg_width}]
+foreach column {2 3} {
+  set low [expr {$margin + $column * $bank_pitch}]
+  place_group [list ret0_credit\[$column\] ret1_credit\[$column\]] south $low [expr {$low + $bank_width}]
+}
 
 # Issue, reissue, clk and rst_n on the west edge at the hub, facing the register file
 place_group [concat clk rst_n [ports issue_*] [ports reissue_*]] west $hub_bottom $hub_top

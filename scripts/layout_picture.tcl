@@ -1,0 +1,7 @@
+# Layout picture of a placed level
+# Run by make pictures: openroad -no_init -exit, with QT_QPA_PLATFORM=offscreen
+
+read_db $::env(ODB)
+
+# Draw from the GUI once it has the database
+gui::show "save_image -width $::env(WIDTH) $::env(PNG)" false
