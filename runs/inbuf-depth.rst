@@ -21,4 +21,5 @@ from the RTL of commit 8301f57, with the flow's settings unchanged.
 
 Depth 12 adds two more entries of 296 bits a port and is further still. The
 depth stays at 8. The first synthesis of the bank, before the drain and issue
-changes, gave 23,550 cells at depth 8.
+changes, gave 23,550 cells at depth 8. A clean checkout of commit 477e155
+synthesized the bank to 21,340 cells and the top's own logic to 11,810.

@@ -95,6 +95,18 @@ register-file macros rest on their typical-only view and are estimates.
      - 20,594
      - 
      - bank-place.rst
+   * - ``synth-top-2``
+     - rmu
+     - 8301f57
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,810
+     - 1,652
+     - top-place.rst
    * - ``place-top-1``
      - rmu
      - ceee332
