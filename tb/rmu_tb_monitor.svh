@@ -44,6 +44,11 @@
   int unsigned last_issue_transfer_cycle = 0;
   int          last_issue_transfer_warp = -1;
 
+  // Grant order on the reissue port
+  int          previous_bank = -1;
+  int          drain_beat_count = 0;
+  int unsigned drain_beat_cycle[16];
+
   // Throughput window
   bit          window_open = 1'b0;
   int          window_cycles = 0;
@@ -176,6 +181,34 @@
     end
   endfunction
 
+  // Check that no bank between the previous warp's bank and this one was passed over
+  // The grant for a warp is decided while the previous warp is still being
+  // read, at most twelve beats before its first beat reaches the port (reads
+  // in flight, skid buffer and output register). A bank counts as passed over
+  // only if its warp had completed 16 cycles before the beat fifteen places
+  // back, which also covers a last beat held in a bank FIFO behind the other
+  // port.
+  function automatic void check_round_robin(int warp);
+    int unsigned reference;
+    int          skipped;
+    if (previous_bank >= 0 && drain_beat_count >= 16) begin
+      reference = drain_beat_cycle[drain_beat_count % 16];
+      for (int step = 1; step < BANKS; step++) begin
+        skipped = (previous_bank + step) % BANKS;
+        if (skipped == warp % BANKS) begin
+          break;
+        end
+        for (int v = skipped; v < WARPS; v += BANKS) begin
+          if (model.state[v] == SLOT_DRAINING && completion_cycle[v] + 16 <= reference) begin
+            fail($sformatf("warp %0d of bank %0d granted after bank %0d while warp %0d of bank %0d waited since cycle %0d",
+                           warp, warp % BANKS, previous_bank, v, skipped, completion_cycle[v]));
+          end
+        end
+      end
+    end
+    previous_bank = warp % BANKS;
+  endfunction
+
   // Reissue checks for one edge
   function automatic void check_reissue();
     string message;
@@ -195,6 +228,8 @@
         fail(message);
       end
       reissue_beats++;
+      drain_beat_cycle[drain_beat_count % 16] = cycle;
+      drain_beat_count++;
       if (window_open) begin
         window_reissue_beats++;
       end
@@ -209,6 +244,7 @@
                            warp, v));
           end
         end
+        check_round_robin(warp);
         if (traffic == TRAFFIC_RANDOM && error_percent != 0 && warp < warp_limit &&
             random_range(99) < error_percent) begin
           inject_draining(warp);
@@ -267,6 +303,8 @@
       reset_edges++;
       reissue_held = 1'b0;
       ready_high_run = 0;
+      previous_bank = -1;
+      drain_beat_count = 0;
       port_in_fragment = '{default: 1'b0};
       transit0.delete();
       transit1.delete();

@@ -464,11 +464,39 @@
     check_counters("errors");
   endtask
 
+  function automatic string warp_list(input int warps[$]);
+    string text;
+    text = "";
+    foreach (warps[i]) begin
+      text = $sformatf("%s %0d", text, warps[i]);
+    end
+    return text;
+  endfunction
+
+  // Grant order for warps that all wait together, round-robin from the bank granted first
+  function automatic void round_robin_order(input int waiting[$], input int first_bank, output int order[$]);
+    int queue[BANKS][$];
+    int bank;
+    foreach (waiting[i]) begin
+      queue[waiting[i] % BANKS].push_back(waiting[i]);
+    end
+    order.delete();
+    bank = first_bank;
+    for (int left = waiting.size(); left > 0; left--) begin
+      do begin
+        bank = (bank + 1) % BANKS;
+      end while (queue[bank].size() == 0);
+      order.push_back(queue[bank].pop_front());
+    end
+  endfunction
+
   task automatic test_merge();
     rmu_fragment first;
     rmu_fragment second;
     int          pairs[6][2] = '{'{0, 7}, '{7, 0}, '{1, 6}, '{6, 1}, '{3, 4}, '{2, 5}};
     int          warps[$];
+    int          order[$];
+    int          seen[$];
     int          previous;
 
     ready_mode = READY_HIGH;
@@ -543,6 +571,34 @@
     send(0, fragment(33, '1, 4'b0100, 1'b0, CONFLICT_NONE, "short warp, near"));
     wait_quiet("three short warps");
     check_back_to_back(warps, "three short warps");
+
+    // Round-robin over banks with waiting warps
+    // Warp 13 of bank 5 is granted alone and held in the skid buffer with
+    // reissue_ready low, so every later grant chooses among all the others.
+    ready_mode = READY_LOW;
+    issue_and_wait(13, '1);
+    send(0, fragment(13, '1, 4'hF, 1'b0, CONFLICT_NONE, "held warp"));
+    wait_completed(13);
+    wait_cycles(20);
+    warps = '{11, 9, 14, 15, 21, 19, 26};
+    foreach (warps[i]) begin
+      issue_and_wait(warps[i], '1);
+    end
+    foreach (warps[i]) begin
+      send(0, fragment(warps[i], '1, 4'b0010, 1'b0, CONFLICT_NONE, "waiting warp"));
+    end
+    wait_completed(warps[warps.size() - 1]);
+    wait_cycles(20);
+    ready_mode = READY_HIGH;
+    wait_quiet("round-robin");
+    round_robin_order(warps, 13 % BANKS, order);
+    order.push_front(13);
+    seen = order;
+    seen.sort() with (reissue_first_cycle[item]);
+    if (seen != order) begin
+      fail($sformatf("round-robin: warps left in the order%s, expected%s", warp_list(seen), warp_list(order)));
+    end
+    check_back_to_back(order, "round-robin");
 
     // reissue_ready falls with beats in flight
     issue_and_wait(5, '1);
@@ -1154,49 +1210,80 @@
     stop_traffic("after core reset during a run");
   endtask
 
-  task automatic test_bist_fault();
-    int unsigned bank;
-    int unsigned macro;
-    int unsigned address;
-    int unsigned bit_index;
-    int unsigned value;
+  // One stuck cell for a BIST run, in one bank or in every bank (bank -1)
+  typedef struct {
+    int bank;
+    int macro;
+    int address;
+    int bit_index;
+    int value;
+    int delay;
+  } cell_fault_t;
+
+  // Cycles of a run before the write-mask element, from the table of BIST operations
+  localparam int MASK_ELEMENT_CYCLE = 128 + 4 * 640 + 128 + 256 + 16;
+
+  task automatic bist_fault_run(input cell_fault_t fault);
     int          falls;
+    string       where;
+    logic [7:0]  failing;
 
-    bank = 5;
-    macro = 2;
-    address = 77;
-    bit_index = 41;
-    value = 1;
-    void'($value$plusargs("fault_bank=%d", bank));
-    void'($value$plusargs("fault_macro=%d", macro));
-    void'($value$plusargs("fault_address=%d", address));
-    void'($value$plusargs("fault_bit=%d", bit_index));
-    void'($value$plusargs("fault_value=%d", value));
-    tap_idle();
-
-    for (int run = 0; run < 2; run++) begin
-      rmu_macro_fault_pkg::fault_suffix = $sformatf("g_bank[%0d].u_bank.u_store.u_macro%0d", bank, macro);
-      rmu_macro_fault_pkg::fault_address = address;
-      rmu_macro_fault_pkg::fault_bit = bit_index;
-      rmu_macro_fault_pkg::fault_value = value[0];
-      rmu_macro_fault_pkg::fault_enable = 1'b1;
-      note($sformatf("cell stuck at %0d: bank %0d macro %0d address %0d bit %0d", value, bank, macro,
-                     address, bit_index));
-      falls = issue_ready_falls;
-      bist_request();
-      bist_wait_run(falls, "faulty cell");
-      bist_check(8'h01 << bank, macro, address, bit_index, "faulty cell");
-      bist_allowed = 1'b0;
-      bist_write_start(1'b0);
-
-      // Second cell in another bank, stuck at the other value
-      bank = (bank + 3) % BANKS;
-      macro = (macro + 1) % 4;
-      address = (address * 5 + 3) % 128;
-      bit_index = (bit_index + 23) % 64;
-      value = 1 - value;
+    if (fault.bank < 0) begin
+      rmu_macro_fault_pkg::fault_suffix = $sformatf("u_store.u_macro%0d", fault.macro);
+      where = "every bank";
+      failing = 8'hFF;
+    end else begin
+      rmu_macro_fault_pkg::fault_suffix = $sformatf("g_bank[%0d].u_bank.u_store.u_macro%0d", fault.bank,
+                                                    fault.macro);
+      where = $sformatf("bank %0d", fault.bank);
+      failing = 8'h01 << fault.bank;
     end
+    rmu_macro_fault_pkg::fault_address = fault.address;
+    rmu_macro_fault_pkg::fault_bit = fault.bit_index;
+    rmu_macro_fault_pkg::fault_value = fault.value[0];
+    rmu_macro_fault_pkg::fault_enable = (fault.delay == 0);
+    note($sformatf("cell stuck at %0d in %s: macro %0d address %0d bit %0d, from cycle %0d of the run",
+                   fault.value, where, fault.macro, fault.address, fault.bit_index, fault.delay));
+
+    falls = issue_ready_falls;
+    bist_request();
+    if (fault.delay != 0) begin
+      wait (issue_ready_falls != falls);
+      wait_cycles(fault.delay);
+      rmu_macro_fault_pkg::fault_enable = 1'b1;
+    end
+    bist_wait_run(falls, "faulty cell");
     rmu_macro_fault_pkg::fault_enable = 1'b0;
+    bist_check(failing, fault.macro, fault.address, fault.bit_index, $sformatf("faulty cell in %s", where));
+    bist_allowed = 1'b0;
+  endtask
+
+  task automatic test_bist_fault();
+    cell_fault_t faults[$];
+
+    // Cell in one bank, which only that bank reports
+    faults.push_back('{5, 2, 77, 41, 1, 0});
+
+    // Cells in every bank, two a macro at bit positions that differ in every index bit
+    faults.push_back('{-1, 0, 106, 6, 1, 0});
+    faults.push_back('{-1, 0, 21, 57, 0, 0});
+    faults.push_back('{-1, 1, 43, 19, 0, 0});
+    faults.push_back('{-1, 1, 88, 44, 1, 0});
+    faults.push_back('{-1, 2, 127, 47, 1, 0});
+    faults.push_back('{-1, 2, 50, 16, 0, 0});
+    faults.push_back('{-1, 3, 4, 29, 0, 0});
+    faults.push_back('{-1, 3, 113, 34, 1, 0});
+
+    // Stick bit 47 of address 0 at 0 only once the write-mask element has begun
+    // Any earlier element would report the cell first, so only this shows that
+    // the element writes bit 47 to 1 through its own mask bit and expects it
+    // back.
+    faults.push_back('{-1, 1, 0, 47, 0, MASK_ELEMENT_CYCLE + 60});
+
+    tap_idle();
+    foreach (faults[i]) begin
+      bist_fault_run(faults[i]);
+    end
 
     start_random_traffic(0);
     wait_cycles(600);
