@@ -160,7 +160,7 @@ Second review of the plan
        the new warp.
      - medium
      - ``issue_ready`` falls at the edge after the request, and the request
-       waits two cycles for an issue in the gate to reach the vector before it
+       waits three cycles for an issue in the gate to reach the vector before it
        waits for idle.
      - ``bist``
    * - C4

@@ -46,7 +46,13 @@ Mutants
 
 ``mutants-rmu-1`` (commit d965ba9 with the fix above) caught enough at the
 top. ``mutants-rmu-2`` on the RTL of commit 8301f57 caught 25 of 30 over all
-modules, one short of the bar of 26. The bank's own draw passed. The
+modules, one short of the bar of 26::
+
+   FAIL  mutants  1 of 2 items passed, 750 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught
+
+The bank's own draw passed. The bench then gained the checks in the table, and
+``mutants-rmu-3`` on the same RTL passed with 28 of 30 over all modules. The
 survivors at the top:
 
 .. list-table::
@@ -60,7 +66,7 @@ survivors at the top:
      - the ``bist_fault`` run corrupts cells at more bit positions
    * - bit 1 of the lowest failing bit in a byte stuck at 1
      - ``rmu_bist.sv``, diagnosis encoder
-     - as above
+     - open: still survives in ``mutants-rmu-3``
    * - bit 47 of the written background stuck at 0
      - ``rmu_bist.sv``
      - stuck-at-0 and stuck-at-1 cells at bit 47
@@ -69,7 +75,7 @@ survivors at the top:
      - a check of the reissue order with several banks waiting
    * - the drain queue's request after a grant inverted
      - ``rmu_drain.sv``
-     - open
+     - open: still survives in ``mutants-rmu-3``
    * - counter saturation at 0xFFFF never reached
      - ``rmu_counters.sv``
      - open: needs 65,536 events, too long for the bench's time budget

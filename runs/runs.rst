@@ -167,3 +167,15 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - function.rst
+   * - ``mutants-rmu-3``
+     - rmu
+     - 8301f57, bench of the next commit
+     - function checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
