@@ -630,9 +630,10 @@ follows.
 
 1. A rising edge of the synchronized start bit makes a request pending, and
    ``issue_ready`` falls at the next edge.
-2. The request waits two cycles for an issue already transferred to reach the
-   outstanding vector, then waits until the unit is idle (no warp outstanding,
-   every bank idle, skid buffer and output register empty).
+2. The request waits three cycles, two for an issue already transferred to
+   reach the outstanding vector and one for the registered idle flag, then
+   waits until the unit is idle (no warp outstanding, every bank idle, skid
+   buffer and output register empty).
 3. One ``bist_start`` pulse goes to all banks, and the run is active until every
    bank reports done. Then ``issue_ready`` rises again.
 
