@@ -83,3 +83,24 @@ survivors at the top:
      - ``rmu_reset_sync.sv``
      - open: the bench holds ``test_mode`` at 0; the scan shift simulation
        will cover it
+
+The CI run of commit 67b5e63's successor (the bench with the new checks)
+passed both draws: 29 of 30 over all modules at the top, with survivors 3
+(the drain request after a grant), 102 (counter saturation) and 103 (the
+``test_mode`` bypass); and the bank's draw with these survivors, which are
+open and need better tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Where
+   * - bit 6 of the BIST address at start inverted
+     - ``rmu_bist.sv``, the first failing address register
+   * - bit 20 of the macro 0 difference stuck at 0 in the bit encoder
+     - ``rmu_bist.sv``, diagnosis encoder
+   * - the written-lane clear at an issue to slot 1 stuck off
+     - ``rmu_merge.sv``: no run re-issues a warp of slot 1 with fewer lanes
+       written than its previous instance
+   * - a FIFO reset that does not clear the drain's fetch valid
+     - ``rmu_drain.sv``
