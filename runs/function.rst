@@ -84,7 +84,7 @@ survivors at the top:
      - open: the bench holds ``test_mode`` at 0; the scan shift simulation
        will cover it
 
-The CI run of commit 67b5e63's successor (the bench with the new checks)
+The CI run of commit 2e42f8c (the bench with the new checks)
 passed both draws: 29 of 30 over all modules at the top, with survivors 3
 (the drain request after a grant), 102 (counter saturation) and 103 (the
 ``test_mode`` bypass); and the bank's draw with these survivors, which are
