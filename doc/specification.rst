@@ -694,15 +694,16 @@ merge stage relies on to keep other fragments' lanes.
        for k = 0 to 6, then read all eight back
      - 16
    * - Write-mask lines
-     - Write background A (0x5555...), write ~A with no mask bit and read A,
-       then for each bit i write ~A with only mask bit i and read the word,
-       expecting only bit i changed
-     - 131
+     - At address 0, write background A (0x5555...), write ~A with no mask bit
+       and read A, then for each bit i write A again, write ~A with only mask
+       bit i and read the word, expecting only bit i changed
+     - 195
    * - Total
      -
-     - 3,219
+     - 3,283
 
-A run takes about 3,220 cycles, 3.0 us. Every read is compared with its expected
+A run takes about 3,290 cycles, 3.1 us, with one more compare stage at the
+end. Every read is compared with its expected
 word. On the first miscompare the engine records the macro, address and bit
 (the lowest failing macro at that read, then its lowest failing bit) and sets
 fail. The run continues to the end and then reports done. A corrupted cell is
