@@ -17,8 +17,8 @@ LEVELS := rmu_bank rmu
 # overwrites this list, so it goes on the command line of the synthesis make.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: help synth-bank place-bank abstract-bank synth-top place-top timing-bank timing-top \
-  ci-flow check-floorplan model ci pictures FORCE
+.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank cts-top grt-top route-top final-top synth-top place-top timing-bank timing-top \
+  ci-flow check-floorplan check-targets flat-sta model ci pictures signoff FORCE
 
 help:
 	@echo "targets: ci synth-bank place-bank abstract-bank synth-top place-top ci-flow check-floorplan model"
@@ -67,7 +67,7 @@ endef
 
 # Top-level stages read the placed bank's abstract
 TOP_VIEWS := BANK_LEF=$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank.lef \
-  BANK_LIB=$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank_slow.lib
+  BANK_VIEWS=$(abspath $(BUILD))/rmu_bank/abstract
 stage_views = $(if $(filter rmu,$(1)),$(TOP_VIEWS))
 bank_lef = $(if $(filter rmu,$(1)),$(BUILD)/rmu_bank/abstract/rmu_bank.lef)
 bank_lib = $(if $(filter rmu,$(1)),$(BUILD)/rmu_bank/abstract/rmu_bank_slow.lib)
@@ -95,10 +95,10 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/scan.hash
 
 # Placement
 $(BUILD)/%/place.hash: $(BUILD)/%/scan.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/scan.hash flow/load.tcl flow/place.tcl $(wildcard constraints/$*/*.sdc) $(call bank_lib,$*)
+	@flow/stamp.sh $@ $(BUILD)/$*/scan.hash flow/load.tcl flow/place.tcl flow/scan_stitch.tcl $(wildcard flow/$*/scan_enable_tree.tcl) $(wildcard constraints/$*/*.sdc) $(call bank_lib,$*) -- flow.sdc
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.hash
-	$(call run_stage,$*,place,flow/place.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/scan.odb SDC=constraints/$*/func.sdc $(call stage_views,$*))
+	$(call run_stage,$*,place,flow/place.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/scan.odb SDC=constraints/$*/flow.sdc $(call stage_views,$*))
 
 # Timing at placement, slow corner, functional mode
 $(BUILD)/%/timing.hash: $(BUILD)/%/place.odb FORCE
@@ -107,15 +107,51 @@ $(BUILD)/%/timing.hash: $(BUILD)/%/place.odb FORCE
 $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/timing.hash
 	$(call run_stage,$*,timing,flow/timing.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/place.odb SDC=constraints/$*/func.sdc $(call stage_views,$*))
 
-# Bank abstract: LEF from the placed bank, and a timing view for each corner
+# Clock tree and repair, at the slow and fast corners, on the flow's SDC
+top_layer = $(if $(filter rmu,$(1)),M7,M6)
+bank_views = $(if $(filter rmu,$(1)),$(wildcard $(BUILD)/rmu_bank/abstract/*.lib) $(BUILD)/rmu_bank/abstract/rmu_bank.lef)
+REPAIR_CORNERS := "LIB_CORNERS=SS FF"
+
+$(BUILD)/%/cts.hash: $(BUILD)/%/place.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/place.hash flow/load.tcl flow/cts.tcl flow/bank_clock.tcl $(wildcard constraints/$*/*.sdc) $(call bank_views,$*)
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash
+	$(call run_stage,$*,cts,flow/cts.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/place.odb SDC=constraints/$*/flow.sdc $(REPAIR_CORNERS) $(call stage_views,$*))
+
+# Global routing and repair
+$(BUILD)/%/grt.hash: $(BUILD)/%/cts.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/cts.hash flow/global_route.tcl
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/grt.hash
+	$(call run_stage,$*,grt,flow/global_route.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/cts.odb SDC=constraints/$*/flow.sdc TOP_ROUTING_LAYER=$(call top_layer,$*) $(REPAIR_CORNERS) $(call stage_views,$*))
+
+# Detailed routing
+$(BUILD)/%/route.hash: $(BUILD)/%/grt.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/grt.hash flow/detail_route.tcl
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.hash
+	$(call run_stage,$*,route,flow/detail_route.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/grt.odb TOP_ROUTING_LAYER=$(call top_layer,$*) $(call stage_views,$*))
+
+# Fill, final database, netlist, parasitics and GDS
+gds_macros = $(if $(filter rmu,$(1)),$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
+
+$(BUILD)/%/finish.hash: $(BUILD)/%/route.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/finish.tcl flow/gds.sh $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/finish.hash
+	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/route.odb $(call stage_views,$*))
+	@flow/gds.sh $(abspath $(BUILD))/$* $* $(call gds_macros,$*) > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$*/logs/gds.log
+
+# Bank abstract from the final bank: LEF, and a timing view for each corner
 # (slow, fast, typical), each in a session of its own
-$(BUILD)/rmu_bank/abstract.hash: $(BUILD)/rmu_bank/place.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/rmu_bank/place.hash flow/load.tcl flow/rmu_bank/abstract.tcl $(wildcard constraints/rmu_bank/*.sdc)
+$(BUILD)/rmu_bank/abstract.hash: $(BUILD)/rmu_bank/final.gds FORCE
+	@flow/stamp.sh $@ $(BUILD)/rmu_bank/finish.hash flow/load.tcl flow/rmu_bank/abstract.tcl $(wildcard constraints/rmu_bank/*.sdc)
 
 $(BUILD)/rmu_bank/abstract/rmu_bank.lef: $(BUILD)/rmu_bank/abstract.hash
-	$(call run_stage,rmu_bank,abstract_slow,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/place.odb LIB_CORNER=SS VIEW=slow SDC=constraints/rmu_bank/func.sdc)
-	$(call run_stage,rmu_bank,abstract_fast,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/place.odb LIB_CORNER=FF VIEW=fast SDC=constraints/rmu_bank/func.sdc)
-	$(call run_stage,rmu_bank,abstract_typical,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/place.odb LIB_CORNER=TT VIEW=typical SDC=constraints/rmu_bank/func.sdc)
+	$(call run_stage,rmu_bank,abstract_slow,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/final.odb LIB_CORNER=SS VIEW=slow SDC=constraints/rmu_bank/func.sdc)
+	$(call run_stage,rmu_bank,abstract_fast,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/final.odb LIB_CORNER=FF VIEW=fast SDC=constraints/rmu_bank/func.sdc)
+	$(call run_stage,rmu_bank,abstract_typical,flow/rmu_bank/abstract.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu_bank/final.odb LIB_CORNER=TT VIEW=typical SDC=constraints/rmu_bank/func.sdc)
 
 $(BUILD)/rmu_bank/abstract/rmu_bank_slow.lib: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
 
@@ -123,10 +159,18 @@ $(BUILD)/rmu_bank/abstract/rmu_bank_slow.lib: $(BUILD)/rmu_bank/abstract/rmu_ban
 synth-bank: $(BUILD)/rmu_bank/synth/1_synth.v
 place-bank: $(BUILD)/rmu_bank/place.odb
 timing-bank: $(BUILD)/rmu_bank/reports/place_summary.txt
+cts-bank: $(BUILD)/rmu_bank/cts.odb
+grt-bank: $(BUILD)/rmu_bank/grt.odb
+route-bank: $(BUILD)/rmu_bank/route.odb
+final-bank: $(BUILD)/rmu_bank/final.gds
 abstract-bank: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
 synth-top: $(BUILD)/rmu/synth/1_synth.v
 place-top: abstract-bank $(BUILD)/rmu/place.odb
 timing-top: place-top $(BUILD)/rmu/reports/place_summary.txt
+cts-top: abstract-bank $(BUILD)/rmu/cts.odb
+grt-top: abstract-bank $(BUILD)/rmu/grt.odb
+route-top: abstract-bank $(BUILD)/rmu/route.odb
+final-top: abstract-bank $(BUILD)/rmu/final.gds
 
 # CI: the bank through placement, with its timing checks and the floorplan check
 CI_STAGES := synth floorplan pdn scan place timing
@@ -142,6 +186,21 @@ check-floorplan:
 	  env FLOW_HOME=$(FLOW_HOME) LEVEL=$$level BUILD_DIR=$(abspath $(BUILD))/$$level FLOW_DIR=$(CURDIR)/flow \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || exit 1; \
 	done
+
+# Layout targets that sign-off does not measure, on a level's final database
+check-targets:
+	@test -n "$(LEVEL)" || { echo "check-targets: set LEVEL"; exit 1; }
+	env FLOW_HOME=$(FLOW_HOME) LEVEL=$(LEVEL) BUILD_DIR=$(abspath $(BUILD))/$(LEVEL) \
+	  BANK_VIEWS=$(abspath $(BUILD))/rmu_bank/abstract \
+	  openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+# Flat timing of the top with its eight banks, every mode and corner
+flat-sta:
+	env FLOW_HOME=$(FLOW_HOME) BUILD=$(abspath $(BUILD)) sta -no_init -no_splash -exit scripts/flat_sta.tcl
+
+# Full build to GDS at both levels, sign-off and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 model:
 	bash model/run_models.sh

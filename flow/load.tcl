@@ -5,19 +5,35 @@ set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(NUM_CORES)
 source $platform_dir/liberty_suppressions.tcl
 
-# Read one corner's Liberty: the flop, logic and buffer libraries of every Vt
-set corner [expr {[info exists ::env(LIB_CORNER)] ? $::env(LIB_CORNER) : "SS"}]
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
-  }
+# Read the Liberty of each corner: the flop, logic and buffer libraries of
+# every Vt. LIB_CORNERS gives several (slow and fast for repair), LIB_CORNER one.
+set corner_names {SS slow FF fast TT typical}
+if {[info exists ::env(LIB_CORNERS)]} {
+  set corners $::env(LIB_CORNERS)
+} elseif {[info exists ::env(LIB_CORNER)]} {
+  set corners [list $::env(LIB_CORNER)]
+} else {
+  set corners SS
 }
-read_liberty $platform_dir/lib/NLDM/fakeregfile_128x64.lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}[lmap kit_corner $corners {dict get $corner_names $kit_corner}]
+}
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach kit_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner [dict get $corner_names $kit_corner]] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    dict for {group release} $releases {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release
+    }
+  }
+  # The result store macro has a typical view only
+  read_liberty {*}$corner_option $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
-# Read the hardened bank's timing view at the top
-if {[info exists ::env(BANK_LIB)]} {
-  read_liberty $::env(BANK_LIB)
+  # The hardened bank's timing view at the top
+  if {[info exists ::env(BANK_VIEWS)]} {
+    read_liberty {*}$corner_option $::env(BANK_VIEWS)/rmu_bank_[dict get $corner_names $kit_corner].lib
+  }
 }
 
 # Read the database of the stage before, or the libraries for a new one

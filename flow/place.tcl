@@ -5,8 +5,56 @@ read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
 
+# Buffer every port. Inputs under case analysis are skipped by buffer_ports,
+# so they get theirs by hand.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk pclk tck}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set name "input_buffer_[regsub -all {\W} [$bterm getName] _]"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set buffered [odb::dbNet_create $block ${name}_out]
+  foreach load $loads {
+    $load disconnect
+    $load connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+}
+
+# Find the net that the scan enable port buffer drives
+proc scan_enable_net {} {
+  set port_net [[ord::get_db_block] findBTerm scan_en]
+  foreach iterm [[$port_net getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  error "place: scan_en has no port buffer"
+}
+
+# Keep the resizer off scan enable where the level builds its own tree for it,
+# since timing-driven placement buffers the net too
+set enable_tree $::env(FLOW_DIR)/[$block getName]/scan_enable_tree.tcl
+if {[file exists $enable_tree]} {
+  set_dont_touch [get_nets [[scan_enable_net] getName]]
+}
+
 # Spread cells to 62%, a few points above the floorplan's, to leave room for repair
 global_placement -timing_driven -routability_driven -density 0.62
+
+# Stitch the chains by placement
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Distribute scan enable where the level has its own tree for it
+if {[file exists $enable_tree]} {
+  source $enable_tree
+}
 
 estimate_parasitics -placement
 repair_design
@@ -57,3 +105,4 @@ if {$open_supplies} {
 }
 
 write_db $build_dir/place.odb
+write_verilog $build_dir/place.v

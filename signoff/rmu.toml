@@ -1,10 +1,14 @@
-include = "signoff/rmu.limits.toml"
+include = ["signoff/rmu.limits.toml", "signoff/rmu.power.toml"]
 design = "designs/rmu.json"
+
+# The layout stage that the run reads: final, or place for an early look
+[vars]
+stage = "final"
 
 [files]
 synth = "build/rmu/synth/1_synth.v"
-odb = "build/rmu/final.odb"
-gds = "build/rmu/final.gds"
+odb = "build/rmu/$stage.odb"
+gds = "build/rmu/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -63,3 +67,21 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Power and IR on the memory BIST workload, the highest draw; the bumps' feed
+# points come from the power grid stage, and the committed copy must match it
+[power]
+mode = "mbist"
+workload = "test=bist"
+from_ns = "bist_window_start_ns"
+to_ns = "bist_window_end_ns"
+
+[[rebuilt]]
+committed = "signoff/rmu.power.toml"
+built = "build/rmu/power_sources.toml"
+
+# Counter read decode
+[[coverage.exclude]]
+module = "rmu_counters"
+text = ["if (request_index[1:0] != 2'd3) begin"]
+reason = "rmu_apb answers word 3 of a bank's counter block (paddr[3:2] = 3) with pslverr itself and forwards only words 0 to 2, so a bank index with request_index[1:0] = 3 never reaches the counters and the else arm cannot be taken"

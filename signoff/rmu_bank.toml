@@ -1,10 +1,14 @@
 include = "signoff/rmu_bank.limits.toml"
 design = "designs/rmu_bank.json"
 
+# The layout stage that the run reads: final, or place for an early look
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rmu_bank/synth/1_synth.v"
-odb = "build/rmu_bank/final.odb"
-gds = "build/rmu_bank/final.gds"
+odb = "build/rmu_bank/$stage.odb"
+gds = "build/rmu_bank/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -74,3 +78,15 @@ load_ff = 10
 [[timing.port]]
 name = ["clk", "test_mode", "scan_en"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# Power and IR on the memory BIST workload, the highest draw
+[power]
+mode = "mbist"
+workload = "test=bist"
+from_ns = "bist_window_start_ns"
+to_ns = "bist_window_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the bank takes its reset as a synchronous input and has no synchronizer for test mode to bypass; the port keeps the bank's test interface the same as the top's"

@@ -132,6 +132,82 @@
     end
   endtask
 
+  // Build scans that stop in Pause-IR or Pause-DR after split bits, then go on through Exit2 and back to Shift
+  // Each scan leaves Shift once for the pause and once more at its end, and
+  // goes from Exit1 through Pause and Exit2 to Update. A step whose state is
+  // not Shift must see TDO at 0.
+  function automatic void pause_steps(ref tap_step_t steps[$]);
+    steps.push_back(tap_step(1'b0, 1'b0));
+    steps.push_back(tap_step(1'b0, 1'b0));
+    steps.push_back(tap_step(1'b1, 1'b0));
+    steps.push_back(tap_step(1'b0, 1'b0));
+  endfunction
+
+  function automatic void paused_shift_steps(ref tap_step_t steps[$], input int width, input logic [127:0] data,
+                                             input int split);
+    for (int i = 0; i < width; i++) begin
+      steps.push_back(tap_step(i == split - 1 || i == width - 1, data[i]));
+      if (i == split - 1) begin
+        pause_steps(steps);
+      end
+    end
+    steps.push_back(tap_step(1'b0, 1'b0));
+    steps.push_back(tap_step(1'b1, 1'b0));
+    steps.push_back(tap_step(1'b1, 1'b0));
+    steps.push_back(tap_step(1'b0, 1'b0));
+  endfunction
+
+  // Pick the shifted bits out of the captured ones, and check TDO in the pauses
+  task automatic paused_shift_result(input logic bits[$], input int first, input int width, input int split,
+                                     input string what, output logic [127:0] captured);
+    int position;
+    captured = '0;
+    position = first;
+    for (int i = 0; i < width; i++) begin
+      captured[i] = bits[position];
+      position++;
+      if (i == split - 1) begin
+        for (int j = 0; j < 4; j++) begin
+          if (bits[position + j] !== 1'b0) begin
+            fail($sformatf("%s: TDO %b in step %0d of the pause, expected 0", what, bits[position + j], j));
+          end
+        end
+        position += 4;
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (bits[position + j] !== 1'b0) begin
+        fail($sformatf("%s: TDO %b in step %0d after the scan, expected 0", what, bits[position + j], j));
+      end
+    end
+  endtask
+
+  task automatic tap_ir_paused(input logic [3:0] code, input int split, output logic [3:0] captured);
+    tap_step_t    steps[$];
+    logic         bits[$];
+    logic [127:0] shifted;
+    steps.push_back(tap_step(1'b1, 1'b0));
+    steps.push_back(tap_step(1'b1, 1'b0));
+    steps.push_back(tap_step(1'b0, 1'b0));
+    steps.push_back(tap_step(1'b0, 1'b0));
+    paused_shift_steps(steps, 4, {124'd0, code}, split);
+    tap_run(steps, bits);
+    paused_shift_result(bits, 4, 4, split, "paused IR scan", shifted);
+    captured = shifted[3:0];
+  endtask
+
+  task automatic tap_dr_paused(input int width, input logic [127:0] data, input int split,
+                               output logic [127:0] captured);
+    tap_step_t steps[$];
+    logic      bits[$];
+    steps.push_back(tap_step(1'b1, 1'b0));
+    steps.push_back(tap_step(1'b0, 1'b0));
+    steps.push_back(tap_step(1'b0, 1'b0));
+    paused_shift_steps(steps, width, data, split);
+    tap_run(steps, bits);
+    paused_shift_result(bits, 3, width, split, "paused DR scan", captured);
+  endtask
+
   // Go to Run-Test/Idle from any state
   task automatic tap_idle();
     tap_step_t steps[$];

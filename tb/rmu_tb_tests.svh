@@ -512,6 +512,14 @@
     send(0, fragment(1, 32'hFFFF_0000, 4'b1100, 1'b1, CONFLICT_NONE, "registers 2 and 3"));
     wait_quiet("written lanes, three registers");
 
+    // Issue a warp again, which forgets the lanes that its previous instance wrote
+    issue_and_wait(8, '1);
+    send(0, fragment(8, '1, 4'hF, 1'b0, CONFLICT_NONE, "every lane and register"));
+    wait_quiet("written lanes, first instance");
+    issue_and_wait(8, 32'h0000_00FF);
+    send(1, fragment(8, 32'h0000_00FF, 4'b0001, 1'b1, CONFLICT_NONE, "lane group 0 of register 0"));
+    wait_quiet("written lanes, second instance");
+
     // Beats in any order, a repeated pair, and a group with none of the lanes
     issue_and_wait(3, 32'h00FF_FF00);
     first = new(3, 32'h0000_FF00);
@@ -637,6 +645,59 @@
     wait_quiet("reissue_ready toggling");
   endtask
 
+  // Drive one counter event per cycle on the issue port and on each return port until three counters saturate
+  // Warp 14 (bank 6) holds lane 0 of its expected lanes 0 to 7, so a repeat of
+  // lane 0 is an overlap. Warp 59 (bank 3) is never issued. The banks differ,
+  // so each port keeps its one beat a cycle.
+  task automatic saturate_counters();
+    localparam int EVENTS = COUNTER_MAX + 2;
+    int          issued;
+    int          overlaps;
+    int          free_slots;
+    int unsigned start;
+    int          counters[3] = '{0, 1 + 3 * 6, 1 + 3 * 3 + 2};
+
+    traffic = TRAFFIC_NONE;
+    clear_counters();
+    issue_and_wait(14, 32'h0000_00FF);
+    send(0, fragment(14, 32'h0000_0001, 4'b0001, 1'b1, CONFLICT_NONE, "holds lane 0"));
+    wait_sent();
+
+    issued = 0;
+    overlaps = 0;
+    free_slots = 0;
+    start = cycle;
+    while (issued < EVENTS || overlaps < EVENTS || free_slots < EVENTS) begin
+      while (issue_queue.size() < 4 && issued < EVENTS) begin
+        issue(62, 32'h0);
+        issued++;
+      end
+      while (port_queue0.size() < 4 && overlaps < EVENTS) begin
+        send(0, fragment(14, 32'h0000_0001, 4'b0001, 1'b1, CONFLICT_OVERLAP, "overlap"));
+        overlaps++;
+      end
+      while (port_queue1.size() < 4 && free_slots < EVENTS) begin
+        send(1, fragment(59, 32'h0000_0100, 4'b0010, 1'b1, CONFLICT_FREE, "free slot"));
+        free_slots++;
+      end
+      @(posedge clk);
+    end
+    wait_quiet("saturation", 1'b1);
+    note($sformatf("%0d events on each of three counters took %0d cycles", EVENTS, cycle - start));
+
+    // Read the saturated counters, then every counter against the model
+    foreach (counters[i]) begin
+      apb_expect(counter_address(counters[i]), 32'h0000_FFFF, $sformatf("%s saturated", counter_name(counters[i])));
+    end
+    check_counters("after saturation");
+
+    // Let warp 14 go and clear the counters from their maximum
+    send(0, fragment(14, 32'h0000_00FE, 4'b0001, 1'b0, CONFLICT_NONE, "completes warp 14"));
+    wait_quiet("after saturation");
+    clear_counters();
+    check_counters("after COUNTER_CLEAR from saturation");
+  endtask
+
   task automatic test_apb();
     int          index;
     logic [11:0] unmapped[11] = '{12'h014, 12'h018, 12'h0FC, 12'h10C, 12'h17C, 12'h180, 12'h200, 12'h7FC,
@@ -725,6 +786,9 @@
     apb_expect(ADDRESS_ID, ID_VALUE, "ID after writes");
     apb_expect(ADDRESS_CONTROL, 32'h1, "CONTROL after unmapped writes");
     check_counters("after writes to read-only registers");
+
+    // Saturate counters, which must stick at their maximum
+    saturate_counters();
   endtask
 
   task automatic test_reset_core();
@@ -956,6 +1020,22 @@
     tap_ir(IR_IDCODE, ir);
     check_idcode("IDCODE instruction");
 
+    // Pause in IR and DR scans, which must neither lose nor add a bit
+    tap_ir_paused(IR_BYPASS, 2, ir);
+    if (ir !== 4'b0101) begin
+      fail($sformatf("Capture-IR gave %04b in a paused IR scan", ir));
+    end
+    tap_dr_paused(8, 128'hA5, 3, captured);
+    if (captured[7:0] !== 8'h4A) begin
+      fail($sformatf("paused BYPASS scan shifted out %02h for A5", captured[7:0]));
+    end
+    tap_ir_paused(IR_IDCODE, 3, ir);
+    tap_dr_paused(32, '0, 13, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("paused IDCODE scan shifted out %08h", captured[31:0]));
+    end
+    note("IR and DR scans through Pause-IR and Pause-DR shift every bit once");
+
     // trst_n in each tck cycle of a BIST_CONTROL update
     ir_steps(update_steps, IR_BIST_CONTROL);
     dr_steps(update_steps, 1, 128'h1);
@@ -989,6 +1069,108 @@
     start_random_traffic(5);
     wait_cycles(800);
     stop_traffic("after TAP resets");
+  endtask
+
+  // Hold the core in reset with issues stopped, for a measured release
+  task automatic hold_core_reset();
+    stop_issues();
+    traffic = TRAFFIC_NONE;
+    auto_reissue = 1'b0;
+    flush_stimulus();
+    rst_n = 1'b0;
+    #(core_reset_ns());
+  endtask
+
+  // Release rst_n just after a clk edge and count clk edges until issue_ready is high
+  task automatic core_release_edges(output int edges);
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b1;
+    edges = 0;
+    forever begin
+      @(negedge clk);
+      if (issue_ready) begin
+        break;
+      end
+      edges++;
+      if (edges > 20) begin
+        fail("issue_ready did not rise after the core reset");
+      end
+    end
+  endtask
+
+  // Release presetn just after a pclk edge and count pclk edges until an ID read ends
+  task automatic apb_release_edges(output int edges);
+    realtime released;
+    presetn = 1'b0;
+    #40.0;
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+    released = $realtime;
+    apb_expect(ADDRESS_ID, ID_VALUE, "ID right after APB reset");
+    edges = $rtoi(($realtime - released) / 10.0 + 0.5);
+  endtask
+
+  // Start a CONTROL read whose access phase the slave sees on the first pclk edge after rst_n rises
+  // The master drives the setup phase on the first pclk edge after the request
+  // and the access phase on the next, so the slave sees the access on the
+  // third. rst_n rises 5 ns before that edge.
+  task automatic core_release_under_read(output logic [31:0] data, output bit error);
+    bit aborted;
+    hold_core_reset();
+    wait (apb_done_id == apb_request_id);
+    @(posedge pclk);
+    #1.0;
+    fork
+      apb_transfer(1'b0, ADDRESS_CONTROL, '0, data, error, aborted);
+      begin
+        #24.0;
+        rst_n = 1'b1;
+      end
+    join
+    if (aborted) begin
+      fail("CONTROL read across the core release was aborted");
+    end
+  endtask
+
+  // Compare reset releases in and out of test mode
+  // With test_mode at 1 each synchronized reset follows its pin, so the
+  // release reaches the logic two edges of its clock earlier. On the APB side
+  // the master's setup phase hides one of the two.
+  task automatic check_test_mode_resets();
+    int          core_edges[2];
+    int          apb_edges_seen[2];
+    logic [31:0] data;
+    bit          error;
+
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = 1'(mode);
+      hold_core_reset();
+      core_release_edges(core_edges[mode]);
+      apb_release_edges(apb_edges_seen[mode]);
+      note($sformatf("test_mode %0d: issue_ready %0d clk edges after rst_n, ID read done %0d pclk edges after presetn",
+                     mode, core_edges[mode], apb_edges_seen[mode]));
+      core_release_under_read(data, error);
+      note($sformatf("test_mode %0d: CONTROL read as rst_n rises gave %08h, apb_pslverr %0d", mode, data, error));
+      if (mode == 0 && !error) begin
+        fail("CONTROL read as rst_n rose passed although the APB side still saw the core in reset");
+      end
+      if (mode == 1 && (error || data !== 32'h1)) begin
+        fail($sformatf("CONTROL read as rst_n rose in test mode gave %08h, apb_pslverr %0d", data, error));
+      end
+      wait_issue_ready("after a release in test mode");
+    end
+    test_mode = 1'b0;
+
+    if (core_edges[1] != core_edges[0] - 2) begin
+      fail($sformatf("issue_ready rose %0d clk edges after rst_n in test mode and %0d outside it, expected two fewer",
+                     core_edges[1], core_edges[0]));
+    end
+    if (apb_edges_seen[1] >= apb_edges_seen[0]) begin
+      fail($sformatf("ID read after presetn took %0d pclk edges in test mode and %0d outside it, expected fewer",
+                     apb_edges_seen[1], apb_edges_seen[0]));
+    end
   endtask
 
   task automatic test_reset_all();
@@ -1048,12 +1230,16 @@
     apb_expect(ADDRESS_CONTROL, 32'h1, "CONTROL after all resets");
     check_counters("after all resets");
 
+    check_test_mode_resets();
+    check_credits("after test-mode resets");
+
     start_random_traffic(5);
     wait_cycles(1000);
     stop_traffic("after all resets");
   endtask
 
   task automatic test_bist();
+    logic [127:0] result;
     logic [31:0]  data;
     bit           error;
     int           falls;
@@ -1070,11 +1256,22 @@
     falls = issue_ready_falls;
     bist_request();
     wait (issue_ready_falls != falls);
+
+    // Give the power window: the engines run about 3,280 cycles after the settle
+    $display("FIGURE bist_window_start_ns %0.1f", $realtime + 20 * clk_period_ns);
+    $display("FIGURE bist_window_end_ns %0.1f", $realtime + 3000 * clk_period_ns);
     wait_cycles(200);
     apb_read(ADDRESS_STATUS, data, error);
     if (error || data[3:0] !== 4'b0101) begin
       fail($sformatf("STATUS %08h during a run", data));
     end
+    bist_read_status(status);
+    if (status.active !== 1'b1 || status.done_all !== 1'b0 || status.done !== 8'h00) begin
+      fail($sformatf("BIST_STATUS %05h during a run", status));
+    end
+
+    // Read BIST_RESULT during the run, whose contents are undefined until done_all
+    bist_read_result(result);
     bist_wait_run(falls, "idle run");
     bist_check(8'h00, 0, 0, 0, "idle run");
     apb_expect(ADDRESS_STATUS, 32'h9, "STATUS after a run");
@@ -1223,21 +1420,28 @@
   // Cycles of a run before the write-mask element, from the table of BIST operations
   localparam int MASK_ELEMENT_CYCLE = 128 + 4 * 640 + 128 + 256 + 16;
 
-  task automatic bist_fault_run(input cell_fault_t fault);
-    int          falls;
-    string       where;
-    logic [7:0]  failing;
-
-    if (fault.bank < 0) begin
-      rmu_macro_fault_pkg::fault_suffix = $sformatf("u_store.u_macro%0d", fault.macro);
+  // Name the macro, the failing banks and a label for a fault in one bank or every bank (bank -1)
+  task automatic fault_target(input int bank, input int macro, output string suffix, output string where,
+                              output logic [7:0] failing);
+    if (bank < 0) begin
+      suffix = $sformatf("u_store.u_macro%0d", macro);
       where = "every bank";
       failing = 8'hFF;
     end else begin
-      rmu_macro_fault_pkg::fault_suffix = $sformatf("g_bank[%0d].u_bank.u_store.u_macro%0d", fault.bank,
-                                                    fault.macro);
-      where = $sformatf("bank %0d", fault.bank);
-      failing = 8'h01 << fault.bank;
+      suffix = $sformatf("g_bank[%0d].u_bank.u_store.u_macro%0d", bank, macro);
+      where = $sformatf("bank %0d", bank);
+      failing = 8'h01 << bank;
     end
+  endtask
+
+  task automatic bist_fault_run(input cell_fault_t fault);
+    int          falls;
+    string       suffix;
+    string       where;
+    logic [7:0]  failing;
+
+    fault_target(fault.bank, fault.macro, suffix, where, failing);
+    rmu_macro_fault_pkg::fault_suffix = suffix;
     rmu_macro_fault_pkg::fault_address = fault.address;
     rmu_macro_fault_pkg::fault_bit = fault.bit_index;
     rmu_macro_fault_pkg::fault_value = fault.value[0];
@@ -1255,6 +1459,32 @@
     bist_wait_run(falls, "faulty cell");
     rmu_macro_fault_pkg::fault_enable = 1'b0;
     bist_check(failing, fault.macro, fault.address, fault.bit_index, $sformatf("faulty cell in %s", where));
+    bist_allowed = 1'b0;
+  endtask
+
+  // Stick one write-mask line of a macro for a whole run
+  // Stuck at 0 the column keeps its old value at every address, so the first
+  // read of March element M1 at address 0 fails whatever the macro held. Stuck
+  // at 1 only the all-masked write of the write-mask element, at address 0,
+  // changes the column.
+  task automatic bist_mask_fault_run(input int bank, input int macro, input int bit_index, input bit value);
+    int          falls;
+    string       suffix;
+    string       where;
+    logic [7:0]  failing;
+
+    fault_target(bank, macro, suffix, where, failing);
+    rmu_macro_fault_pkg::mask_fault_suffix = suffix;
+    rmu_macro_fault_pkg::mask_fault_bit = bit_index;
+    rmu_macro_fault_pkg::mask_fault_value = value;
+    rmu_macro_fault_pkg::mask_fault_enable = 1'b1;
+    note($sformatf("write-mask line stuck at %0d in %s: macro %0d bit %0d", value, where, macro, bit_index));
+
+    falls = issue_ready_falls;
+    bist_request();
+    bist_wait_run(falls, "stuck write-mask line");
+    rmu_macro_fault_pkg::mask_fault_enable = 1'b0;
+    bist_check(failing, macro, 0, bit_index, $sformatf("stuck write-mask line in %s", where));
     bist_allowed = 1'b0;
   endtask
 
@@ -1284,6 +1514,11 @@
     foreach (faults[i]) begin
       bist_fault_run(faults[i]);
     end
+
+    // Stick write-mask lines inactive and active
+    bist_mask_fault_run(0, 0, 20, 1'b0);
+    bist_mask_fault_run(3, 3, 58, 1'b0);
+    bist_mask_fault_run(-1, 2, 37, 1'b1);
 
     start_random_traffic(0);
     wait_cycles(600);

@@ -1,6 +1,10 @@
 # Drivers, loads and derates
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the drivers out where the bank's timing view is written, since the
+# top's own cells drive its pins
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -12,4 +12,14 @@ package rmu_macro_fault_pkg;
   int unsigned fault_bit     = 0;
   bit          fault_value   = 1'b0;
 
+  // Stuck write-mask line
+  // The macro whose instance path ends with mask_fault_suffix sees wmask_in
+  // bit mask_fault_bit as mask_fault_value on every write while
+  // mask_fault_enable is set. A value of 0 leaves that column unwritten at
+  // every address, a value of 1 writes it through a cleared mask bit.
+  bit          mask_fault_enable = 1'b0;
+  string       mask_fault_suffix = "";
+  int unsigned mask_fault_bit    = 0;
+  bit          mask_fault_value  = 1'b0;
+
 endpackage

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# GDS stream-out of a level's final DEF
+# Usage: gds.sh LEVEL_BUILD_DIR DESIGN [MACRO_LEF MACRO_GDS]...
+set -euo pipefail
+build_dir=$1
+design=$2
+shift 2
+platform=$FLOW_HOME/platforms/asap7
+lefs=("$platform/lef/asap7_tech_1x_201209.lef" "$platform/lef/fakeregfile_128x64.lef")
+gds=()
+for vt in L R SL; do
+    lefs+=("$platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef")
+    gds+=("$platform/gds/asap7sc7p5t_28_${vt}_220121a.gds")
+done
+while [ $# -gt 0 ]; do
+    lefs+=("$1")
+    gds+=("$2")
+    shift 2
+done
+
+# Write a layer technology whose LEF paths are absolute, since KLayout reads
+# them relative to the DEF
+mkdir -p "$build_dir/klayout"
+"${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
+    --template "$platform/KLayout/asap7.lyt" \
+    --output "$build_dir/klayout/klayout.lyt" \
+    --lef-files "${lefs[@]}" \
+    --reference-dir "$build_dir"
+
+# The result store macro has no layout of its own
+GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name="$design" \
+    -rd in_def="$build_dir/final.def" \
+    -rd in_files="${gds[*]}" \
+    -rd seal_file="" \
+    -rd out_file="$build_dir/final.gds" \
+    -rd tech_file="$build_dir/klayout/klayout.lyt" \
+    -rd layer_map="" \
+    -r "$FLOW_HOME/util/def2stream.py"
+test -s "$build_dir/final.gds"
+echo "gds: $build_dir/final.gds written"

@@ -1,0 +1,52 @@
+# Global routing and repair
+
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+set top_layer $::env(TOP_ROUTING_LAYER)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# Keep clock wires on the upper layers, and leave a quarter of each layer's
+# tracks for the detailed router
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+file mkdir $build_dir/reports
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build_dir/reports/congestion.rpt
+estimate_parasitics -global_routing
+puts [format "grt: before repair wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Repair electrical limits, then timing, on the routed estimate
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20
+# Let hold repair use the kit's delay cells, which the platform's list bars
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 25
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+puts [format "grt: wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
+  > $build_dir/reports/grt_worst.rpt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $build_dir/reports/grt_worst.rpt
+report_checks -path_delay min -digits 1 >> $build_dir/reports/grt_worst.rpt
+
+write_guides $build_dir/route.guide
+write_db $build_dir/grt.odb
