@@ -18,7 +18,7 @@ LEVELS := rmu_bank rmu
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: help synth-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank cts-top grt-top route-top final-top synth-top place-top timing-bank timing-top \
-  ci-flow check-floorplan check-targets flat-sta model ci pictures signoff FORCE
+  ci-flow check-floorplan check-targets flat-sta scan-shift xprop model ci pictures signoff FORCE
 
 help:
 	@echo "targets: ci synth-bank place-bank abstract-bank synth-top place-top ci-flow check-floorplan model"
@@ -113,7 +113,7 @@ bank_views = $(if $(filter rmu,$(1)),$(wildcard $(BUILD)/rmu_bank/abstract/*.lib
 REPAIR_CORNERS := "LIB_CORNERS=SS FF"
 
 $(BUILD)/%/cts.hash: $(BUILD)/%/place.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/place.hash flow/load.tcl flow/cts.tcl flow/bank_clock.tcl $(wildcard constraints/$*/*.sdc) $(call bank_views,$*)
+	@flow/stamp.sh $@ $(BUILD)/$*/place.hash flow/load.tcl flow/cts.tcl $(if $(filter rmu,$*),flow/bank_clock.tcl) $(wildcard constraints/$*/*.sdc) $(call bank_views,$*)
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.hash
 	$(call run_stage,$*,cts,flow/cts.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/place.odb SDC=constraints/$*/flow.sdc $(REPAIR_CORNERS) $(call stage_views,$*))
@@ -193,6 +193,16 @@ check-targets:
 	env FLOW_HOME=$(FLOW_HOME) LEVEL=$(LEVEL) BUILD_DIR=$(abspath $(BUILD))/$(LEVEL) \
 	  BANK_VIEWS=$(abspath $(BUILD))/rmu_bank/abstract \
 	  openroad -no_init -no_splash -exit scripts/check_targets.tcl
+
+# Scan shift through every chain and the four-state reset check, on the final netlists
+scan_args = $(if $(filter rmu,$(LEVEL)),$(BUILD)/rmu_bank/final.v $(BUILD)/rmu_bank/scan_chains.tsv)
+scan-shift:
+	@test -n "$(LEVEL)" || { echo "scan-shift: set LEVEL"; exit 1; }
+	bash scripts/scan_shift.sh $(LEVEL) $(BUILD)/$(LEVEL)/final.v $(BUILD)/$(LEVEL)/scan_chains.tsv $(scan_args)
+
+xprop:
+	@test -n "$(LEVEL)" || { echo "xprop: set LEVEL"; exit 1; }
+	bash scripts/xprop.sh $(LEVEL) $(BUILD)/$(LEVEL)/final.v $(if $(filter rmu,$(LEVEL)),$(BUILD)/rmu_bank/final.v)
 
 # Flat timing of the top with its eight banks, every mode and corner
 flat-sta:
