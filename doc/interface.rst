@@ -158,7 +158,9 @@ Top-level ports
    * - ``apb_prdata``
      - out
      - 32
-     - Read data, zero on an error.
+     - Read data, zero on an error. It is defined only in the access phase
+       of a read while ``apb_pready`` is high, and is not reset, so it may be
+       unknown at other times.
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each

@@ -482,6 +482,31 @@ Every clock is defined in every mode. In ``shift`` the tester drives ``clk`` and
 ``pclk`` in phase, so they are timed as related clocks there and the lockup
 latches between their trees are timed.
 
+Clock trees
+-----------
+
+Each clock enters through a ``BUFx16f`` placed at its port, so that the port's
+driver sees one short net. The trees are built from LVT buffers (``BUFx4`` to
+``BUFx16f``), with clock wires estimated and routed on M4 and above.
+
+In a bank the clock gates get a tree of their own and every gated branch a
+subtree, and the builder balances the branches against the free registers.
+The four register-file macros are taken off the clock before the tree is built
+and then hung on the nearest leaf net that drives registers. Left on the clock,
+they would get a macro tree of their own, clocked well apart from the
+registers that write and read them. The bank's insertion delay, as its timing
+view gives it (``max_clock_tree_path``), is what the top plans for.
+
+At the top the banks do not join the register tree. A trunk of ``BUFx16f``
+repeaters every 120 um runs from the ``clk`` port buffer along the banks' pins,
+and each bank has a ``BUFx16f`` beside its ``clk`` pin, fed from the nearest
+trunk stage. Each bank's pin is then delayed by a chain of ``BUFx4`` cells
+until the pin's arrival plus the bank's insertion delay meets the mean arrival
+at the top's own registers, so that paths across a bank's edge see no more skew
+than paths inside a level. Where a bank cannot be clocked early enough, the
+register tree is delayed at its root instead. The script prints every bank's
+pin arrival against the top's mean, and flat timing confirms it.
+
 Resets
 ======
 
@@ -607,6 +632,20 @@ chain at its level. A ``DLLx1`` lockup latch, transparent while its clock is
 low, is inserted wherever a chain passes from the ``clk`` tree to the ``pclk``
 tree or back. Clock gates are ``ICGx1`` cells behind ``rmu_clock_gate`` with
 their test enable on ``scan_en``, so gated flops shift.
+
+The stitching script runs after global placement. It groups the flops by the
+clock tree that reaches them (``clk`` or ``pclk``), keeps the flops behind one
+clock gate together, and orders each group along rows 10 um tall in a bank and
+20 um at the top, in alternating directions. The order is cut into four chains
+whose lengths differ by one flop at most. Neighbours on different gated
+branches would differ in clock arrival by more than a scan path's delay, so
+keeping a branch together saves most of the scan paths' hold buffers. A chain
+never ends on a synchronizer's first stage. Each chain input and output has a
+buffer at its port. The script writes the chain definitions, one row for each
+element in shift order with its cell, clock and place, to
+``build/LEVEL/scan_chains.tsv``. The top's file lists chains 0 to 3, and each
+bank chain c of bank b is chain 4 + 4b + c of the top, as the bank's file lists
+it.
 
 No flop clocked by ``tck`` is scanned. The TAP controls test, so a chain through
 it would change the controller's state while it runs the test. Its flops are
