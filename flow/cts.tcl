@@ -29,6 +29,12 @@ foreach clock [all_clocks] {
 }
 detailed_placement -max_displacement {2000 400}
 
+# Split the level's large clock gates where it has a script for that
+set gate_split $::env(FLOW_DIR)/$level/clock_gate_split.tcl
+if {[file exists $gate_split]} {
+  source $gate_split
+}
+
 # Detach the macros' clock pins. The tree builder would give them a macro
 # tree of their own, clocked well apart from the registers; they join the
 # register tree once it is built.

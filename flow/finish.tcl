@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # Fill the rows with plain fillers. Decaps would bring first-metal shapes
 # next to routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
