@@ -219,10 +219,11 @@ model:
 ci:
 	bash scripts/ci.sh
 
-# Layout pictures of the placed levels for runs/
+# Layout pictures of each level at a stage (final by default) for runs/
+PICTURE_STAGE ?= final
 pictures:
-	@for level in rmu_bank rmu; do \
-	  env QT_QPA_PLATFORM=offscreen ODB=$(BUILD)/$$level/place.odb PNG=runs/$${level}_place.png WIDTH=640 \
+	@for level in $(or $(LEVEL),rmu_bank rmu); do \
+	  env QT_QPA_PLATFORM=offscreen ODB=$(BUILD)/$$level/$(PICTURE_STAGE).odb PNG=runs/$${level}_$(PICTURE_STAGE).png WIDTH=640 \
 	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/$$level/logs/picture.log 2>&1 || exit 1; \
-	  echo "pictures: runs/$${level}_place.png"; \
+	  echo "pictures: runs/$${level}_$(PICTURE_STAGE).png"; \
 	done

@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a level
 # Run by make pictures: openroad -no_init -exit, with QT_QPA_PLATFORM=offscreen
 
 read_db $::env(ODB)

@@ -19,15 +19,36 @@ module fakeregfile_128x64 (
     path = $sformatf("%m");
   end
 
-  function automatic bit path_ends_with(input string suffix);
-    int length;
-    int suffix_length;
-    length = path.len();
-    suffix_length = suffix.len();
-    if (suffix_length == 0 || suffix_length > length) begin
+  // Find the first place of part in text, or -1
+  function automatic int find(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++) begin
+      if (text.substr(index, index + part.len() - 1) == part) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Match a target such as g_bank[5].u_bank.u_store.u_macro1 to this
+  // instance. A flattened netlist renames the store's instances, so only the
+  // bank's part and the macro's own name are compared.
+  function automatic bit path_matches(input string target);
+    int store;
+    int macro;
+    string bank_part;
+    string macro_part;
+    macro = find(target, "u_macro");
+    if (target.len() == 0 || macro < 0) begin
       return 1'b0;
     end
-    return path.substr(length - suffix_length, length - 1) == suffix;
+    macro_part = target.substr(macro, target.len() - 1);
+    if (macro_part.len() > path.len() ||
+        path.substr(path.len() - macro_part.len(), path.len() - 1) != macro_part) begin
+      return 1'b0;
+    end
+    store = find(target, "u_store");
+    bank_part = store > 0 ? target.substr(0, store - 1) : "";
+    return bank_part.len() == 0 || find(path, bank_part) >= 0;
   endfunction
 
   function automatic bit stuck_cell(input logic [6:0] address);
@@ -37,13 +58,13 @@ module fakeregfile_128x64 (
     if (32'(address) != rmu_macro_fault_pkg::fault_address) begin
       return 1'b0;
     end
-    return path_ends_with(rmu_macro_fault_pkg::fault_suffix);
+    return path_matches(rmu_macro_fault_pkg::fault_suffix);
   endfunction
 
   // Apply a stuck write-mask line
   function automatic logic [63:0] write_mask(input logic [63:0] mask);
     logic [63:0] line;
-    if (!rmu_macro_fault_pkg::mask_fault_enable || !path_ends_with(rmu_macro_fault_pkg::mask_fault_suffix)) begin
+    if (!rmu_macro_fault_pkg::mask_fault_enable || !path_matches(rmu_macro_fault_pkg::mask_fault_suffix)) begin
       return mask;
     end
     line = 64'd1 << rmu_macro_fault_pkg::mask_fault_bit;
