@@ -37,7 +37,9 @@ First review of the plan
      - high
      - The hub height is set from the wire count at half the M4 and M6 tracks,
        and the outline is recomputed from it.
-     - Run: global route of the top without overflow
+     - Run: global route of the top (``grt-top-1``, runs/route.rst). It
+       overflowed, mostly at and over the banks, whose abstract blocked M1 to
+       M6 to the edge; the hub's own cells showed small overflows. Still open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
@@ -47,7 +49,9 @@ First review of the plan
        removes about one point of drop. The checkerboard itself stays (see C4),
        so the remaining margin rests on the M8 and M9 mesh, which the IR run
        sizes.
-     - Run: static IR drop at both levels on the BIST workload
+     - Run: static IR drop at both levels on the BIST workload. The bank
+       reads 0.95% against its 0.8% (``signoff-bank-2``, open, over the
+       macros); the top has not been run.
    * - R4
      - At power-up with ``tck`` stopped and ``trst_n`` low, TAP flops with a
        synchronous reset keep a random state. A BIST start bit at 1 takes the
@@ -113,7 +117,8 @@ First review of the plan
        would leave a limit that matches nothing.
      - low
      - Every clock is defined in every mode.
-     - Run: early sign-off in all four modes at both levels
+     - Run: early sign-off in all four modes at both levels, then
+       ``signoff-bank-2`` in all four modes at SS, TT and FF
    * - R12
      - The locked cell ceilings are twice the plan. A bank far over its plan
        still passes them, yet no longer fits its slot at 54% utilization.
@@ -121,7 +126,8 @@ First review of the plan
      - No change to the limits, because synthesis settings alone move a count
        by half. The floorplan is sized for the plan, and the floorplan check
        holds each bank to its utilization.
-     - Run: floorplan check in CI on the placed bank
+     - Run: floorplan check in CI on the placed bank; the routed bank holds
+       59.5% (``signoff-bank-2``, at most 60% in ``check_targets``)
 
 Second review of the plan
 =========================

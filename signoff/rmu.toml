@@ -85,3 +85,70 @@ built = "build/rmu/power_sources.toml"
 module = "rmu_counters"
 text = ["if (request_index[1:0] != 2'd3) begin"]
 reason = "rmu_apb answers word 3 of a bank's counter block (paddr[3:2] = 3) with pslverr itself and forwards only words 0 to 2, so a bank index with request_index[1:0] = 3 never reaches the counters and the else arm cannot be taken"
+
+# Structure of the final netlist
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a top scan chain passes between the clk and pclk trees"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[17]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "every register of the APB map reads these bits as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register of the APB map has its only field in bit 0"
+
+# Clock-domain crossings. The test modes bypass the reset synchronizers, so
+# the resets have entries of their own there.
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "presetn"]
+reason = "test_mode bypasses the reset synchronizers, so the pins drive the synchronous resets directly, as scan controls reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_apb_sync.stage_one", "u_core_reset_apb_sync.stage_two", "u_core_reset_sync.stage_one", "u_core_reset_sync.stage_two"]
+reason = "the core reset reaches only its synchronizers, in the clk and pclk domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage_one", "u_apb_reset_sync.stage_two"]
+reason = "the APB reset reaches only its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_bank[*].u_bank.bist_done", "g_bank[*].u_bank.bist_fail", "u_apb.request", "u_bist_control.active", "u_bist_control.done_all", "u_bist_control.pending", "u_counters.acknowledge", "u_tap.bist_start_level"]
+reason = "two-flop rmu_sync synchronizers: BIST status into tck, the APB request and acknowledge handshake, and the BIST start level into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_bank[*].u_bank.bist_fail", "g_bank[*].u_bank.bist_address", "g_bank[*].u_bank.bist_bit", "g_bank[*].u_bank.bist_macro"]
+to = ["u_tap.dr_shift"]
+reason = "BIST results hold still once a bank is done and are captured only after the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_data", "u_apb.request_write", "u_apb.request_index"]
+to = ["u_counters.bank_count", "u_counters.count_enable", "u_counters.issue_errors", "u_counters.read_data"]
+reason = "APB request fields hold still from the request until its acknowledge, and the core side takes them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.read_data"]
+to = ["u_apb.read_word"]
+reason = "the read word holds still from the core side's answer until the next request, and the APB side takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_apb.request_index"]
+to = ["scan_out"]
+reason = "scan_out[3] ends the top's chain 3 on an APB flop and carries data only in shift, where clk and pclk are in phase"

@@ -13,7 +13,10 @@ file mkdir $build_dir/abstract
 write_timing_model -library_name rmu_bank_$::env(VIEW) -cell_name rmu_bank \
   $build_dir/abstract/rmu_bank_$::env(VIEW).lib
 
+# Write the bank's own shapes as obstructions rather than whole layers. With
+# M1 to M6 blocked to the edge, the top's global route found no capacity at
+# the banks' pins and over them, and overflowed by 437,000.
 if {$::env(VIEW) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/rmu_bank.lef
+  write_abstract_lef $build_dir/abstract/rmu_bank.lef
 }
 puts "abstract: $::env(VIEW) view written"

@@ -47,7 +47,10 @@ module fakeregfile_128x64 (
       return 1'b0;
     end
     store = find(target, "u_store");
-    bank_part = store > 0 ? target.substr(0, store - 1) : "";
+    bank_part = "";
+    if (store > 0) begin
+      bank_part = target.substr(0, store - 1);
+    end
     return bank_part.len() == 0 || find(path, bank_part) >= 0;
   endfunction
 

@@ -13,37 +13,49 @@ merge banks (`rmu_bank`, four 128 x 64 register-file macros each) under an
 L-shaped top (`rmu`) that holds the return crossbar, issue gate, reissue
 arbiter, APB registers and an IEEE 1149.1 TAP with memory BIST control.
 
-![Placed top level](runs/rmu_place.png)
+![Routed merge bank](runs/rmu_bank_final.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees,
-scan stitching, routing and the full sign-off run are the next work.
+The design is **not signed off**. The merge bank is routed to GDS and has a
+full sign-off run with every miss listed in `signoff/pending`. The top is
+built through its clock tree. Its global route overflows over the banks and
+was stopped before detailed routing, so the top has no routed database, GDS or
+full sign-off run yet. The RTL is not frozen, because the reissue bus into the
+skid's clock gates misses setup by about 170 ps and calls for an RTL change.
 
 ## Targets and results
 
+Figures of `signoff-bank-2` come from the flow of 906a45e and the RTL of
+8301f57. Figures that cross the register-file macros rest on their typical-only
+view and are estimates.
+
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Return throughput | at least 1.98 beats a cycle | 2.00 | bench `workload` on the RTL of 8301f57 |
-| Reissue throughput | at least 0.99 beats a cycle | 0.996 | bench `workload` on the RTL of 8301f57 |
-| Last beat to first reissue beat, uncontended | at most 12 cycles | 8 | bench `latency` on the RTL of 8301f57 |
-| Bank setup slack at placement, SS, func | 0 ps (about -47 ps allowed at this stage) | +79.4 ps | `place-bank-3`, 67b5e63 |
-| Top setup slack at placement, SS, func | 0 ps (about -47 ps allowed at this stage) | -41.8 ps | `place-top-3`, 67b5e63 |
-| Cells of one bank | about 22,000 (limit 44,000) | 21,340 synthesized, INBUF_DEPTH 8 | `synth-bank-2`, 8301f57 |
-| Cells of the top's own logic | about 17,000 (limit 34,000) | 11,810 synthesized | `synth-top-2`, 8301f57 |
-| Placed instances, all levels | about 193,000 | 181,446 (8 x 20,594 + 16,694) | `place-top-3`, 67b5e63 |
-| Bank utilization | 54% | 54.0% at the floorplan, 53.5% placed | `place-bank-3`, 67b5e63 |
-| Channels between banks | at most 10 um | 9.70 um and 9.72 um | `place-top-3`, 67b5e63 |
-| SLVT share of cells | at most 35% | bank 6.9%, top 11.7% | `place-bank-3` and `place-top-3`, 67b5e63 |
-| Memory BIST on all 32 macros, diagnosis of a stuck cell | pass, right macro, address and bit | pass on RTL | bench `bist`, `bist_fault` |
-| Every mode closed at SS and FF | setup and hold | not run | |
-| Scan chains within 2%, lockup latches | | not stitched yet | |
-| Hold buffers | under 10% of cell area | not run (no clock tree yet) | |
-| Static IR drop at 1.25 times the BIST draw | 3% (bank 0.8%, top 1.6% at the draw) | not run | |
-| Gate-level BIST, DRC, LVS, equivalence | | not run | |
+| Return throughput | at least 1.98 beats a cycle | 2.00 | bench `workload`, RTL of 8301f57 |
+| Reissue throughput | at least 0.99 beats a cycle | 0.996 | bench `workload`, RTL of 8301f57 |
+| Last beat to first reissue beat, uncontended | at most 12 cycles | 8 | bench `latency`, RTL of 8301f57 |
+| Bank setup, every mode, SS and FF, extracted | 0 ps | +26.3 ps (SS) | `signoff-bank-2` |
+| Bank hold, every mode, SS and FF, extracted | 0 ps | -0.9 ps at FF on 2 macro address pins (open) | `signoff-bank-2` |
+| Top setup after the clock tree, SS | 0 ps | -168 ps (reissue bus into the skid's clock gates, open) | `cts-top-1` |
+| Flat timing, routed bank with the top after its tree | 0 ps | func SS setup -264.7 ps, hold -54.5 ps; shift hold -448 ps (open) | `flat-cts-1` |
+| Bank flops against the top's registers, clock arrival | balanced | -21 to +6 ps of the top's 681 ps mean | `cts-top-1` |
+| Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 66.8 ps and 335.3 ps (open) | `check_targets` on the final bank |
+| Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-2` |
+| Cells of the top's own logic | about 17,000 (limit 34,000) | 11,802 synthesized | `signoff-top-cts-1` |
+| Bank utilization | 54% at the floorplan | 59.5% routed (cells, taps and macros) | `signoff-bank-2` |
+| Channels between banks | at most 10 um | 9.70 um and 9.72 um | `place-top-3` |
+| SLVT share of cells | at most 35% | bank 6.1% | `check_targets` on the final bank |
+| Hold buffers | under 10% of cell area | bank 4.0% | `check_targets` on the final bank |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331, shift simulation passes; top 723/723/722/722 with one lockup latch | `route-bank-1`, `place-top-4` |
+| Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-2` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24 | `bank-gatesim` |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | `coverage-rmu`, `signoff-bank-2` |
+| Mutants | 26 of 30 and 14 of 20 | bank 29 of 30 and 18 of 20 | `signoff-bank-2` |
+| Bank power on the BIST workload | | 37.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-2` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.95% (open); top not run | `signoff-bank-2` |
+| Four-state reset | no control output unknown | bank passes, 20 outputs | `xprop` on the final bank |
 
-Figures at placement use ideal clocks. The register-file macros have only a
-typical Liberty view, so every timing figure that crosses them is an estimate.
-The bank's timing view for the top carries an estimated clock insertion delay.
-runs/runs.rst lists every run and its records.
+`runs/route.rst` and `runs/signoff.rst` record these runs, and
+`runs/runs.rst` lists every run.
 
 ## Tools
 
@@ -58,8 +70,15 @@ read in place. Nothing of the kit is copied into the repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: signoff's lock, design, bench and mutant checks at both levels, the bank through placement with the floorplan check, and signoff's early run on the placed bank and the synthesized top. About 25 minutes. |
-| `make place-bank`, `make place-top` | Synthesis (ORFS), floorplan, power grid, scan flop swap and placement of a level, into `build/LEVEL/`. Each stage reruns only when the content of its inputs changes. |
+| `make place-bank`, `make place-top` | Synthesis (ORFS), floorplan, power grid, scan flop swap, and placement with scan stitching, of a level, into `build/LEVEL/`. Each stage reruns only when the content of its inputs changes. |
+| `make cts-bank`, `grt-bank`, `route-bank`, `final-bank` (and `-top`) | Clock tree with timing repair at SS and FF, global route with repair, detailed route, then fill, final database, netlist, SPEF and GDS (`build/LEVEL/final.*`). |
+| `make abstract-bank` | The bank's LEF and its slow, fast and typical timing views, each corner in a session of its own, from the final bank. |
+| `make signoff` | Both levels to GDS, `signoff run` at both levels, and the project's own checks below. Hours; outside CI. |
+| `make check-targets LEVEL=...` | Utilization, channels, SLVT share, hold buffers, clock skew and insertion, chain balance and lockup latches, bumps, and the summed IR drop. |
+| `make scan-shift LEVEL=...`, `make xprop LEVEL=...` | Scan shift through every chain, and the four-state reset check, on a level's final netlist (Icarus). |
+| `make flat-sta` | Flat timing of the top with its eight banks, every mode and corner. |
 | `make timing-bank`, `make timing-top` | The placed timing report at SS with OCV and uncertainty. |
+| `make pictures` | Layout pictures of each level for `runs/`. |
 | `make model` | The Murphi models of the merge protocol and pipeline, with their seeded faults (about 15 minutes). |
 | `make check-floorplan` | Holds the placed levels to the floorplan targets. |
 
@@ -83,10 +102,15 @@ committed files.
 
 ## Open items
 
-- The top's setup slack at placement: see the figure above and
-  runs/top-place.rst.
-- Clock trees, scan stitching with lockup latches, routing, GDS, the abstract
-  views for hand-off and a full `signoff run` at both levels have not been done.
-- The top's own logic synthesizes to well under the planned 17,000 cells. No
-  logic was added to reach it.
-- Mutant survivors and known weaknesses are listed in runs/runs.rst.
+Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
+
+- The top's global route overflows where the banks' abstract blocks M1 to M6,
+  so the top has no routed database. The abstract now leaves the bank's free
+  tracks open; that run is the next work.
+- The reissue bus into the skid's clock gates misses setup by about 170 ps
+  after the tree. This needs an RTL change before RTL freeze.
+- The top's ``clk`` tree is delayed to meet the banks' insertion, and the
+  ``pclk`` tree is not, so flat ``shift`` hold misses by 448 ps.
+- The bank's IR drop over the macros, its clock slew at one leaf and its
+  clock skew need a denser grid and tree over the macros, and so a new bank.
+- `make signoff` has not yet been run from a clean checkout to the end.
