@@ -24,11 +24,11 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Clock pins of the top's registers, or of the banks, on the core clock
-proc clock_pins {banks} {
+# Clock pins of the top's registers, or of the banks, on a clock
+proc clock_pins {banks {clock_name clk}} {
   set pins {}
   foreach pin [sta::all_registers -clock_pins] {
-    if {"clk" ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} continue
+    if {$clock_name ni [lmap clock [get_property $pin clocks] {get_full_name $clock}]} continue
     if {([[[$pin instance] cell] name] eq "rmu_bank") == $banks} {
       lappend pins $pin
     }
@@ -155,3 +155,16 @@ foreach pin [clock_pins 1] {
   puts [format "cts: %s pin at %.1f ps, its flops at %.1f ps against the top's %.1f ps" \
     [get_full_name $pin] $arrival [expr {$arrival + $bank_insertion}] $register_mean]
 }
+
+# Delay the pclk tree to the core tree's mean, since the tester drives the
+# two in phase in shift, where their crossings and lockup latches are timed
+set pclk_mean [mean_arrival [clock_pins 0 pclk]]
+set count [expr {int(round(($register_mean - $pclk_mean) / $step))}]
+if {$count > 0} {
+  set pclk_net [[[$block findInst clock_port_buffer_pclk] findITerm Y] getNet]
+  set loads [lmap iterm [$pclk_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  delay_chain $pclk_net $loads $count pclk_clock_delay
+  refresh_timing
+}
+puts [format "cts: pclk registers from %.1f to %.1f ps with %d delay buffers" \
+  $pclk_mean [mean_arrival [clock_pins 0 pclk]] $count]

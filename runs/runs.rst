@@ -4,8 +4,8 @@ Run table
 
 Every run that decided something, at the slow corner in ``func`` mode unless
 stated. Placement runs use ideal clocks, 5% OCV and 30 ps setup uncertainty,
-with scan flops swapped in. Overflow and DRC count come from routing, which no
-run has reached yet. Areas are standard-cell areas. Figures that cross the
+with scan flops swapped in. Overflow comes from global
+routing and DRC from sign-off's decks. Areas are standard-cell areas. Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
 .. list-table::
@@ -179,3 +179,99 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - function.rst
+   * - ``route-bank-1``
+     - rmu_bank
+     - 8301f57, flow of 906a45e
+     - GDS
+     - +15.7 at global route
+     - 0
+     - +6.5
+     - 0
+     - 0 (router)
+     - 24,274 placed
+     - 3,811
+     - route.rst
+   * - ``signoff-bank-2``
+     - rmu_bank
+     - 8301f57, flow of 906a45e
+     - full sign-off
+     - +26.3
+     - 0
+     - -0.9 (FF)
+     - 
+     - pass
+     - 19,673 logic
+     - 3,811
+     - signoff.rst
+   * - ``bank-gatesim``
+     - rmu_bank
+     - 8301f57, bench of 65cbcb6
+     - gatesim
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff.rst
+   * - ``place-top-4``
+     - rmu
+     - 8301f57, flow of 906a45e
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``cts-top-1``
+     - rmu
+     - 8301f57, flow of 906a45e
+     - clock tree
+     - -168.2
+     - -1,785
+     - +1.5
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``grt-top-1``
+     - rmu
+     - 8301f57, flow of 906a45e
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 437,137
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``flat-cts-1``
+     - both
+     - 8301f57
+     - flat timing
+     - -264.7
+     - -54,765
+     - -54.5
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-cts-1``
+     - rmu
+     - 8301f57, flow of 65cbcb6
+     - function, structure, crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11,802 synthesized
+     - 
+     - signoff.rst

@@ -126,8 +126,14 @@ reason = "the APB reset reaches only its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_bank[*].u_bank.bist_done", "g_bank[*].u_bank.bist_fail", "u_apb.request", "u_bist_control.active", "u_bist_control.done_all", "u_bist_control.pending", "u_counters.acknowledge", "u_tap.bist_start_level"]
-reason = "two-flop rmu_sync synchronizers: BIST status into tck, the APB request and acknowledge handshake, and the BIST start level into clk"
+from = ["g_bank[*].u_bank.bist_done", "g_bank[*].u_bank.bist_fail"]
+to = ["u_tap.u_status_sync.stage_one"]
+reason = "two-flop rmu_sync synchronizer of the banks' BIST status into tck"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_bist_control.active", "u_bist_control.done_all", "u_bist_control.pending", "u_counters.acknowledge", "u_tap.bist_start_level"]
+reason = "two-flop rmu_sync synchronizers: the APB request and acknowledge handshake, the BIST control status into tck, and the BIST start level into clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,57 @@
+=====================
+Sign-off runs
+=====================
+
+``signoff-bank-2`` is the bank's first whole ``signoff run``, on the routed bank
+of ``route-bank-1`` (flow of 906a45e, RTL of 8301f57), in all four modes at
+SS, TT and FF. It ran with ``--record``, so its figures stand in
+runs/signoff.csv. The verdict is SIGNOFF OPEN: every miss is a row of
+signoff/pending.
+
+.. list-table:: rmu_bank, ``signoff-bank-2``
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - function
+     - design and bench pass; coverage 100% of lines and branches; mutants 29 of
+       30 and 18 of 20; gatesim 24 of 24 (``bank-gatesim``)
+   * - logic
+     - size, equiv, rtl, structure and crossings pass
+   * - layout
+     - placement, macros, grid and routing pass (0 router violations, 169,743
+       um of wire); power 37.9 mW on the BIST window, 31.5 mW of it in the four
+       macros (estimate); IR 0.95% on VDD and 0.91% on VSS against 0.8% (open)
+   * - decks
+     - DRC and LVS pass
+   * - timing
+     - setup +26.3 ps (SS); hold -0.9 ps at FF on two macro address pins
+       (open); clock slew 76.7 ps at TT on 36 pins against 60 ps (open);
+       latency 287 ps, skew 67 ps, port skew 48 ps; electrical, sdc,
+       constrained, exceptions and corners pass
+
+The first whole run (``signoff-bank-1``) failed gatesim on ``bist_fault`` from
+every start on both netlists. The macro model matched its fault by the whole
+RTL path, and the flattened netlist names the macro ``u_u_store.u_macro0``, so
+no fault was planted and the BIST reported a pass where the bench expected a
+fail. The model now compares the bank's part and the macro's name; the rerun
+of gatesim alone passed 24 of 24.
+
+The power window is the one that the ``bist`` run prints (``bist_window_start_ns``
+870.6 to ``bist_window_end_ns`` 3,680.7), 3,000 cycles of the engines at work.
+
+Top
+===
+
+The top has no final database, so no whole run exists. ``signoff-top-cts-1``
+ran the function, size, structure, crossings and equivalence checks on the
+netlist after the top's clock tree (``-D stage=cts``). Design, bench,
+coverage (100% of lines and branches, one exclusion), size and equiv passed.
+Structure found the lockup latch, nine constant ``apb_prdata`` bits and the
+unread ``apb_pwdata[31:1]``, now listed under ``[[allow]]`` with their reasons.
+Crossings found no listed scheme. The schemes are now in signoff/rmu.toml
+(reset synchronizers, with their test-mode bypass as its own entry in
+``shift`` and ``capture``, two-flop synchronizers, and the data they
+qualify), and the rerun on the same netlist (``signoff-top-cts-3``) passes 17
+of 17. The first draft put the banks' ``bist_fail`` under the synchronizer
+entry, which then took its paths into the TAP's data register as well.
