@@ -6,8 +6,9 @@ The first full pass carries both levels from the placed trial netlist through
 scan stitching, clock trees, global and detailed routing to GDS. The bank was
 built to GDS and signed off in full (``signoff-bank-2``). The top was built
 through its clock tree; its global route overflows and was stopped there, so
-the top has no routed database yet. The flow of these runs is that of 906a45e,
-and the RTL is unchanged since 8301f57.
+the top has no routed database yet. The flow of these runs is that of 906a45e
+(the top's second tree and route, ``cts-top-2`` and ``grt-top-2``, that of
+ea5235d), and the RTL is unchanged since 8301f57.
 
 Bank
 ====
@@ -65,78 +66,103 @@ banks' pins saw 240 ps of unbuffered wire. The banks now have a trunk of their
 own, and each bank is delayed to the top's mean register arrival, net of its
 own insertion delay (339 ps from the bank's slow view):
 
-.. list-table:: Bank clock against the top's registers (``cts-top-1``, SS)
+.. list-table:: Bank clock against the top's registers (SS)
    :header-rows: 1
 
-   * - Bank
-     - Pin (ps)
-     - Bank flops (ps)
-     - Top registers (ps)
-   * - B0
-     - 340.1
-     - 679.3
+   * - Run
+     - Bank flops against the top's mean
+     - Top's mean (ps)
+     - Register tree delay
+   * - ``cts-top-1``
+     - -21 to +6 ps
      - 681.4
-   * - B3
-     - 320.8
-     - 660.0
-     - 681.4
-   * - B5
-     - 344.9
-     - 684.1
-     - 681.4
+     - 11 buffers
+   * - ``cts-top-2``
+     - -16 to +5 ps
+     - 672.6
+     - 11 buffers
 
-All eight lie from -21 to +6 ps of the top's mean (runs/reports/rmu_cts_bank_clock.txt).
-The price is depth: the farthest bank needs 332 ps of trunk, so the register
-tree is delayed by 11 buffers and the top's insertion delay is 681 ps.
+Each bank's pin, its flops and the top's mean are listed in
+runs/reports/rmu_cts_bank_clock.txt. The price is depth: the farthest bank
+needs 332 ps of trunk, so the register tree is delayed and the top's insertion
+delay is near 680 ps. In ``cts-top-2`` the ``pclk`` tree gets the same treatment
+(21 buffers, from 106.5 to 653.3 ps), because the two trees are timed together
+in ``shift``.
 
 The reissue entries' clock gates each drove 275 flops behind a subtree of
 several levels, so their clock came 290 ps ahead of the registers that launch
 their enables. The top now splits each gate into copies of at most 32 flops
-(120 copies). Setup after the tree is still -168 ps, on paths from a far bank's
+(120 copies). Setup after the tree is still -168 ps (``cts-top-1``) and
+-104 ps (``cts-top-2``, 935 hold buffers, hold +3.8 ps), on paths from a far bank's
 ``reissue_valid`` through the reissue bus into those gates' enables and the
 skid's write pointer. This is the reissue bus risk that the requirements name,
 and it needs an RTL change (a register stage before the entries' enables or
 enables in place of the gates).
 
-Global route of the top overflows (runs/reports/rmu_grt_congestion.txt): with no
-rip-up iterations, 437,137 overflows on M2 to M6 and 2.8% use of M7. Most
-overflowing cells have no capacity at all and lie over the banks, whose
-abstract blocks M1 to M6 to the edge, at and next to the banks' pins. FastRoute
-and CUGR both left about 200,000 overflows, and the stock run spent 30 minutes
-in its rip-up iterations without converging, so it was stopped before detailed
-routing. The pins also stood half outside the die (GRT-0036); the finish stage
-now clips them. The next pass needs a bank abstract that leaves the pins'
-surroundings open, and the top's west-edge pins spread over M4 and M6.
+Global route of the top overflows. With the bank's abstract blocking M1 to
+M6 to its edge (``grt-top-1``, runs/reports/rmu_grt_congestion.txt), one pass
+without rip-up left 437,137 overflows on M2 to M6 and used 2.8% of M7. FastRoute
+and CUGR both left about 200,000, and the stock run spent 30 minutes in its
+rip-up iterations without converging, so it was stopped before detailed
+routing. The abstract now writes the bank's own shapes rather than whole
+layers. With it (``grt-top-2``, runs/reports/rmu_grt_congestion_open_abstract.txt)
+the overflow fell to 261,124 and M7 carries 17% of its tracks, but the rip-up
+iterations again did not converge and the run was stopped.
+
+The remaining overflow sits at the banks' pin edges. Binned by 50 x 25 um, the
+worst cells lie along y = 75 to 100 um for x = 150 to 400 um, where B1 to B3
+face the hub, and along y = 150 to 200 um, where B6 and B7 face the 9.7 um
+channel above B4 and B5. Each bank brings 944 signal pins, all on M5, to one
+edge of 112 um, and the hub has to turn every one of those wires. The west edge
+adds one gcell column with 151 wires over its M4 capacity, from 319 pins on M4
+along 54 um. The pins also stood half outside the die (GRT-0036); the finish
+stage now clips them.
+
+This is a floorplan fault, not a setting: the next pass needs the bank's pins
+over M3 and M5 and more of its edges, the leg banks' buses in a channel of
+their own rather than over B4 and B5, and the west-edge pins spread over M4 and
+M6. The design review's R2 counted the hub's wires but not the density at a
+bank's edge.
 
 Flat timing
 ===========
 
 ``scripts/flat_sta.tcl`` timed the routed bank (its SPEF, eight copies) with the
-top after its tree (placement parasitics), ``flat-cts-1``:
+top after its tree (placement parasitics):
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode, corner
+   * - Run, mode, corner
      - Setup WNS (ps)
      - Hold WNS (ps)
-   * - ``func``, SS
+   * - ``flat-cts-1``, ``func``, SS
      - -264.7
      - -54.5
-   * - ``shift``, SS
+   * - ``flat-cts-1``, ``shift``, SS
      - +65.1
      - -448.1
+   * - ``flat-cts-2``, ``func``, SS
+     - -262.1
+     - -6.4
+   * - ``flat-cts-2``, ``shift``, SS
+     - +23.4
+     - -12.7
 
 In ``func`` the worst paths are the scan ports that run from the north edge to
-B3's chains (``scan_out[19]``), the reissue gates above, and hold on
-``u_return1.bank_valid``. In ``shift`` the ``pclk`` tree is about 450 ps
-shallower than the delayed ``clk`` tree, and the two are timed together there,
-so the ``pclk`` tree needs the same root delay as the register tree.
+B3's chains (``scan_out[19]``) and the reissue gates above. In ``flat-cts-1``
+the ``pclk`` tree was about 450 ps shallower than the delayed ``clk`` tree, and
+the two are timed together in ``shift``; ``cts-top-2`` delays the ``pclk`` tree
+to match, which brought ``shift`` hold from -448 ps to -12.7 ps.
+
+The scan shift simulation passed through all 36 chains of the top's netlist
+after its tree with the final bank netlist (``scan-top-cts``, 360 s), and the
+four-state reset check passed on the same netlists (14 outputs).
 
 Not run
 =======
 
-The top has no routed database, GDS, SPEF or full sign-off run. The scan shift
-and four-state checks ran on the placed netlists only (see the checks' own
-records in the README). The ``capture`` and ``mbist`` flat sessions and the
-fast corner were not completed.
+The top has no routed database, GDS, SPEF or whole sign-off run, so its own
+checks ran on the netlist after its tree. The ``capture`` and ``mbist`` flat
+sessions were not run, and the fast corner of ``flat-cts-2`` was still running
+when this record was written.

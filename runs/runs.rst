@@ -275,3 +275,63 @@ register-file macros rest on their typical-only view and are estimates.
      - 11,802 synthesized
      - 
      - signoff.rst
+   * - ``cts-top-2``
+     - rmu
+     - 8301f57, flow of ea5235d
+     - clock tree
+     - -104.0
+     - -2,058
+     - +3.8
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``grt-top-2``
+     - rmu
+     - 8301f57, flow of ea5235d
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 261,124
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``flat-cts-2``
+     - both
+     - 8301f57
+     - flat timing
+     - -262.1
+     - -27,702
+     - -6.4
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``scan-top-cts``
+     - rmu
+     - 8301f57, flow of ea5235d
+     - scan shift, 36 chains
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-cts-3``
+     - rmu
+     - 8301f57, config of ea5235d
+     - crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff.rst

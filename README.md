@@ -35,9 +35,9 @@ view and are estimates.
 | Last beat to first reissue beat, uncontended | at most 12 cycles | 8 | bench `latency`, RTL of 8301f57 |
 | Bank setup, every mode, SS and FF, extracted | 0 ps | +26.3 ps (SS) | `signoff-bank-2` |
 | Bank hold, every mode, SS and FF, extracted | 0 ps | -0.9 ps at FF on 2 macro address pins (open) | `signoff-bank-2` |
-| Top setup after the clock tree, SS | 0 ps | -168 ps (reissue bus into the skid's clock gates, open) | `cts-top-1` |
-| Flat timing, routed bank with the top after its tree | 0 ps | func SS setup -264.7 ps, hold -54.5 ps; shift hold -448 ps (open) | `flat-cts-1` |
-| Bank flops against the top's registers, clock arrival | balanced | -21 to +6 ps of the top's 681 ps mean | `cts-top-1` |
+| Top setup after the clock tree, SS | 0 ps | -104 ps (reissue bus into the skid's clock gates, open) | `cts-top-2` |
+| Flat timing, routed bank with the top after its tree | 0 ps | func SS setup -262.1 ps, hold -6.4 ps; shift SS hold -12.7 ps (open; -448 ps before the pclk tree was balanced) | `flat-cts-2` |
+| Bank flops against the top's registers, clock arrival | balanced | -16 to +5 ps of the top's 673 ps mean | `cts-top-2` |
 | Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 66.8 ps and 335.3 ps (open) | `check_targets` on the final bank |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-2` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 11,802 synthesized | `signoff-top-cts-1` |
@@ -45,14 +45,14 @@ view and are estimates.
 | Channels between banks | at most 10 um | 9.70 um and 9.72 um | `place-top-3` |
 | SLVT share of cells | at most 35% | bank 6.1% | `check_targets` on the final bank |
 | Hold buffers | under 10% of cell area | bank 4.0% | `check_targets` on the final bank |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331, shift simulation passes; top 723/723/722/722 with one lockup latch | `route-bank-1`, `place-top-4` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 723/723/722/722 with one lockup latch; shift simulation passes through all 36 chains | `route-bank-1`, `scan-top-cts` |
 | Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-2` |
 | Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24 | `bank-gatesim` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `coverage-rmu`, `signoff-bank-2` |
 | Mutants | 26 of 30 and 14 of 20 | bank 29 of 30 and 18 of 20 | `signoff-bank-2` |
 | Bank power on the BIST workload | | 37.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-2` |
 | Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.95% (open); top not run | `signoff-bank-2` |
-| Four-state reset | no control output unknown | bank passes, 20 outputs | `xprop` on the final bank |
+| Four-state reset | no control output unknown | bank passes (20 outputs); top after its tree passes (14 outputs) | `xprop` runs |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -109,8 +109,8 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   tracks open; that run is the next work.
 - The reissue bus into the skid's clock gates misses setup by about 170 ps
   after the tree. This needs an RTL change before RTL freeze.
-- The top's ``clk`` tree is delayed to meet the banks' insertion, and the
-  ``pclk`` tree is not, so flat ``shift`` hold misses by 448 ps.
+- Flat timing still misses on the scan ports that run from the north edge to
+  B3's chains, on the reissue gates, and by 6 to 13 ps of hold.
 - The bank's IR drop over the macros, its clock slew at one leaf and its
   clock skew need a denser grid and tree over the macros, and so a new bank.
 - `make signoff` has not yet been run from a clean checkout to the end.
