@@ -507,6 +507,13 @@ than paths inside a level. Where a bank cannot be clocked early enough, the
 register tree is delayed at its root instead. The script prints every bank's
 pin arrival against the top's mean, and flat timing confirms it.
 
+The ``pclk`` tree is then delayed at its root to the core tree's mean register
+arrival, because the tester drives the two clocks in phase in ``shift``, where
+their crossings and lockup latches are timed. Clock gates that drive more than
+32 flops at the top are split into copies beside their flops, so that each gate
+has one leaf level behind it and its clock comes close to the registers that
+launch its enable.
+
 Resets
 ======
 
