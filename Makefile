@@ -18,7 +18,7 @@ LEVELS := rmu_bank rmu
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: help synth-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank cts-top grt-top route-top final-top synth-top place-top timing-bank timing-top \
-  ci-flow check-floorplan check-targets flat-sta scan-shift xprop model ci pictures signoff FORCE
+  ci-flow check-floorplan check-targets flat-sta scan-shift xprop handoff model ci pictures signoff FORCE
 
 help:
 	@echo "targets: ci synth-bank place-bank abstract-bank synth-top place-top ci-flow check-floorplan model"
@@ -207,6 +207,17 @@ xprop:
 # Flat timing of the top with its eight banks, every mode and corner
 flat-sta:
 	env FLOW_HOME=$(FLOW_HOME) BUILD=$(abspath $(BUILD)) sta -no_init -no_splash -exit scripts/flat_sta.tcl
+
+# Hand-off views of a level: GDS, LEF and Liberty (the bank), netlist, SPEF,
+# constraints by mode and the scan chain definitions
+handoff:
+	@test -n "$(LEVEL)" || { echo "handoff: set LEVEL"; exit 1; }
+	@rm -rf $(BUILD)/handoff/$(LEVEL) && mkdir -p $(BUILD)/handoff/$(LEVEL)/sdc
+	cp $(BUILD)/$(LEVEL)/final.gds $(BUILD)/$(LEVEL)/final.v $(BUILD)/$(LEVEL)/final.spef \
+	  $(BUILD)/$(LEVEL)/scan_chains.tsv $(BUILD)/handoff/$(LEVEL)/
+	cp constraints/$(LEVEL)/*.sdc $(BUILD)/handoff/$(LEVEL)/sdc/
+	$(if $(filter rmu_bank,$(LEVEL)),cp $(BUILD)/rmu_bank/abstract/*.lef $(BUILD)/rmu_bank/abstract/*.lib $(BUILD)/handoff/rmu_bank/)
+	@ls $(BUILD)/handoff/$(LEVEL)
 
 # Full build to GDS at both levels, sign-off and the project's own checks
 signoff:

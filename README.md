@@ -79,6 +79,7 @@ read in place. Nothing of the kit is copied into the repository.
 | `make flat-sta` | Flat timing of the top with its eight banks, every mode and corner. |
 | `make timing-bank`, `make timing-top` | The placed timing report at SS with OCV and uncertainty. |
 | `make pictures` | Layout pictures of each level for `runs/`. |
+| `make handoff LEVEL=...` | Collects a level's GDS, netlist, SPEF, SDC by mode, scan chain definitions and, for the bank, its LEF and Liberty in `build/handoff/LEVEL/`. |
 | `make model` | The Murphi models of the merge protocol and pipeline, with their seeded faults (about 15 minutes). |
 | `make check-floorplan` | Holds the placed levels to the floorplan targets. |
 
