@@ -148,12 +148,21 @@ top after its tree (placement parasitics):
    * - ``flat-cts-2``, ``shift``, SS
      - +23.4
      - -12.7
+   * - ``flat-cts-2``, ``func``, FF
+     - -67.2
+     - -19.0
+   * - ``flat-cts-2``, ``shift``, FF
+     - +361.9
+     - -65.4
 
 In ``func`` the worst paths are the scan ports that run from the north edge to
 B3's chains (``scan_out[19]``) and the reissue gates above. In ``flat-cts-1``
 the ``pclk`` tree was about 450 ps shallower than the delayed ``clk`` tree, and
 the two are timed together in ``shift``; ``cts-top-2`` delays the ``pclk`` tree
-to match, which brought ``shift`` hold from -448 ps to -12.7 ps.
+to match, which brought ``shift`` hold at SS from -448 ps to -12.7 ps. The
+delay chains are sized at SS, so at FF the trees part again and ``shift`` hold
+misses by 65 ps; the top's hold repair will see those paths once the flow SDC
+times ``clk`` and ``pclk`` together as ``shift`` does.
 
 The scan shift simulation passed through all 36 chains of the top's netlist
 after its tree with the final bank netlist (``scan-top-cts``, 360 s), and the
@@ -164,5 +173,4 @@ Not run
 
 The top has no routed database, GDS, SPEF or whole sign-off run, so its own
 checks ran on the netlist after its tree. The ``capture`` and ``mbist`` flat
-sessions were not run, and the fast corner of ``flat-cts-2`` was still running
-when this record was written.
+sessions were not run.

@@ -36,7 +36,7 @@ view and are estimates.
 | Bank setup, every mode, SS and FF, extracted | 0 ps | +26.3 ps (SS) | `signoff-bank-2` |
 | Bank hold, every mode, SS and FF, extracted | 0 ps | -0.9 ps at FF on 2 macro address pins (open) | `signoff-bank-2` |
 | Top setup after the clock tree, SS | 0 ps | -104 ps (reissue bus into the skid's clock gates, open) | `cts-top-2` |
-| Flat timing, routed bank with the top after its tree | 0 ps | func SS setup -262.1 ps, hold -6.4 ps; shift SS hold -12.7 ps (open; -448 ps before the pclk tree was balanced) | `flat-cts-2` |
+| Flat timing, routed bank with the top after its tree | 0 ps | func SS setup -262.1 ps, hold -6.4 ps (SS) and -19.0 ps (FF); shift hold -12.7 ps (SS) and -65.4 ps (FF) (open; -448 ps at SS before the pclk tree was balanced) | `flat-cts-2` |
 | Bank flops against the top's registers, clock arrival | balanced | -16 to +5 ps of the top's 673 ps mean | `cts-top-2` |
 | Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 66.8 ps and 335.3 ps (open) | `check_targets` on the final bank |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-2` |
