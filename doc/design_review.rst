@@ -37,9 +37,10 @@ First review of the plan
      - high
      - The hub height is set from the wire count at half the M4 and M6 tracks,
        and the outline is recomputed from it.
-     - Run: global route of the top (``grt-top-1``, runs/route.rst). It
-       overflowed, mostly at and over the banks, whose abstract blocked M1 to
-       M6 to the edge; the hub's own cells showed small overflows. Still open.
+     - Run: global route of the top (``grt-top-1`` and ``grt-top-2``,
+       runs/route.rst). It overflows, not along the hub's length but where it
+       turns the wires of each bank's 944 pins on one 112 um edge, and over
+       B4 and B5 under the leg banks' buses. Still open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one

@@ -20,7 +20,7 @@ full sign-off run with every miss listed in `signoff/pending`. The top is
 built through its clock tree. Its global route overflows over the banks and
 was stopped before detailed routing, so the top has no routed database, GDS or
 full sign-off run yet. The RTL is not frozen, because the reissue bus into the
-skid's clock gates misses setup by about 170 ps and calls for an RTL change.
+skid's clock gates misses setup by about 100 ps and calls for an RTL change.
 
 ## Targets and results
 
@@ -105,10 +105,10 @@ committed files.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top's global route overflows where the banks' abstract blocks M1 to M6,
-  so the top has no routed database. The abstract now leaves the bank's free
-  tracks open; that run is the next work.
-- The reissue bus into the skid's clock gates misses setup by about 170 ps
+- The top's global route overflows at the banks' pin edges (944 pins on M5
+  along one 112 um edge of each bank) and under the leg banks' buses, so the
+  top has no routed database. This needs a floorplan and pin pass.
+- The reissue bus into the skid's clock gates misses setup by about 100 ps
   after the tree. This needs an RTL change before RTL freeze.
 - Flat timing still misses on the scan ports that run from the north edge to
   B3's chains, on the reissue gates, and by 6 to 13 ps of hold.
