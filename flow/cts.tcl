@@ -88,6 +88,38 @@ proc nearest_leaf {iterm root_net} {
   }
   return $best
 }
+# Give each memory a clock buffer of its own, driven from the net that feeds
+# the leaf buffer nearest to it, so that the memory arrives with that leaf's
+# registers. A memory's clock pins load 25 fF each in its view, and hung on a
+# register leaf they took that leaf's registers to 87 ps of slew at the
+# typical corner (signoff-bank-3), against the 60 ps allowed.
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc macro_clock_buffer {iterm leaf} {
+  global block macro_buffer_master
+  set inst [$iterm getInst]
+  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]} [$inst getName] _]"
+  set net [$block findNet ${name}_out]
+  if {$net eq "NULL"} {
+    set driver ""
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    set parent [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: $name on [$parent getName], beside leaf [$leaf getName]"
+  }
+  $iterm connect $net
+  puts "cts: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+}
 set bank_pins {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_net
@@ -99,8 +131,7 @@ foreach entry $macro_clock_pins {
   if {$leaf eq ""} {
     error "cts: no leaf of [$root_net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $leaf
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  macro_clock_buffer $iterm $leaf
 }
 
 # Hang each bank on the tree net whose arrival plus the bank's own insertion
@@ -109,6 +140,8 @@ foreach entry $macro_clock_pins {
 if {[llength $bank_pins]} {
   source $::env(FLOW_DIR)/bank_clock.tcl
 }
+
+detailed_placement -max_displacement {2000 400}
 
 # Time with the tree from here on: the SDC measures the mean arrival afresh
 set ::clock_tree_built 1
@@ -125,10 +158,11 @@ if {[info exists ::env(CTS_DEBUG)]} {
   exit
 }
 
-# Repair setup at the slow corner and hold at both. The bank keeps 14 ps of
+# Repair setup at the slow corner and hold at both. The bank keeps 11 ps of
 # hold in hand, since its paths lose 4 to 6 ps in flat timing at the top and
-# its macros have only a typical view.
-set hold_margin [expr {$level eq "rmu_bank" ? 14 : 8}]
+# its macros have only a typical view; 14 ps left FF hold at +7.0 ps but took
+# 10.2% of the cell area in hold buffers (signoff-bank-3), over the 10% target.
+set hold_margin [expr {$level eq "rmu_bank" ? 11 : 8}]
 # The top keeps its buffers: its taps drive the banks' input delay cells,
 # which the bank's timing view leaves out
 set buffer_removal [expr {$level eq "rmu" ? {-skip_buffer_removal} : {}}]

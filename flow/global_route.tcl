@@ -11,20 +11,39 @@ read_sdc $::env(SDC)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# The global router takes the top routing layer over a block whose
+# obstructions reach the layer below it as unreachable, and gives it no
+# tracks there: at the top, M7 had none over the banks, so that every wire
+# across a bank overflowed (cts-top-13: 154,134 overflows before rip-up,
+# 50,335 with this). Name the layer above as the top with no tracks of its
+# own, so that M7 keeps its tracks over the banks; the detailed router
+# stops at M7.
+if {[$block getName] eq "rmu"} {
+  set above [[[ord::get_db_tech] findRoutingLayer [expr {[[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+  set_routing_layers -signal M2-$above -clock M4-$top_layer
+  set_global_routing_layer_adjustment $above 1.0
+  # M7 holds no pins at the top, only wires that pass over the banks, so
+  # the detailed router needs fewer of its tracks kept free
+  set_global_routing_layer_adjustment $top_layer 0.1
+}
+
 file mkdir $build_dir/reports
 # Keep going on overflow, so that the stage writes its congestion report and
 # guides; detailed routing starts only from a route with none left
 pin_access
 global_route -congestion_iterations 30 -verbose -allow_congestion \
-  -congestion_report_file $build_dir/reports/congestion.rpt
+  -congestion_report_file $build_dir/reports/congestion.rpt -congestion_report_iter_step 5
 estimate_parasitics -global_routing
 puts [format "grt: before repair wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Repair electrical limits, then timing, on the routed estimate
-repair_design
+# Repair electrical limits, then timing, on the routed estimate. Keep 10% of
+# each slew and load limit in hand for the extracted wires: without it one
+# buffer's 105 loads reached 326.4 ps at the fast corner (signoff-bank-3),
+# against 320 ps.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_design.rpt
@@ -34,7 +53,7 @@ set buffer_removal [expr {[$block getName] eq "rmu" ? {-skip_buffer_removal} : {
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20 {*}$buffer_removal
 # Let hold repair use the kit's delay cells, which the platform's list bars
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-set hold_margin [expr {[$block getName] eq "rmu_bank" ? 14 : 8}]
+set hold_margin [expr {[$block getName] eq "rmu_bank" ? 11 : 8}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}

@@ -119,6 +119,31 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $keep_out -halo_width_y $pin_keep_out
 
+# No cells in the channels between the lower banks. The return ports and the
+# lower banks' scan ports enter on the south edge under the banks, and cells
+# in those channels drew the port nets sideways through the 2.2 um south
+# margin and over the banks, where the top has no horizontal layer: after 15
+# rounds of rip-up on cts-top-13, 6,357 of the 6,709 overflows lay there. With
+# the channels empty, each port's first cell sits in the hub above it and
+# the net crosses the bank on M7.
+set lower_top [expr {round(($margin + $bank_height) * $dbu)}]
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] <= $lower_top} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  if {[lindex [$inst getLocation] 1] < $lower_top} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+puts "floorplan: $removed_rows rows and $removed_taps taps removed from the lower channels"
+
 # Split the tie cells so that each drives its own neighbourhood
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 0 $tie

@@ -85,9 +85,14 @@ foreach bank $banks {
 }
 
 # Feed the four leg taps of each net that more than one leg bank reads from one
-# buffer in the leg hub, in the west and east columns by turns, so that the
-# nets that rise over B4 and B5 are shared between the two
+# buffer in the leg hub, anchored on the west and east columns by turns. The
+# buffers stand evenly spread over the width of the leg, in the order of their
+# pins, rather than above their pins: the nets rise from the main hub over B4
+# and B5 on M7 alone, and at their pins' x positions they crowded 40 um of
+# each bank's width, where global routing overflowed (cts-top-13 with the
+# channels emptied: 15,800 overflows over B4 and B5 before rip-up).
 set turn 0
+set legs {}
 dict for {net_name members} $leg_taps {
   set column [expr {$turn % 2}]
   set anchor ""
@@ -98,6 +103,23 @@ dict for {net_name members} $leg_taps {
     }
   }
   if {$anchor eq "" || [llength $members] < 2} continue
+  lappend legs [list [lindex [$anchor getLocation] 0] $net_name $members $anchor]
+  incr turn
+}
+set leg_banks {}
+foreach bank $banks {
+  if {[regexp {g_bank\\?\[[45]} [$bank getName]]} {
+    lappend leg_banks $bank
+  }
+}
+set leg_low [tcl::mathfunc::min {*}[lmap bank $leg_banks {[$bank getBBox] xMin}]]
+set leg_high [tcl::mathfunc::max {*}[lmap bank $leg_banks {[$bank getBBox] xMax}]]
+set leg_edge [[[lindex $leg_banks 0] getBBox] yMax]
+set leg_levels [expr {int(($leg_depth / 2 - $first_depth) / $row_height) + 1}]
+set step [expr {($leg_high - $leg_low) / double(max(1, [llength $legs]))}]
+set order 0
+foreach leg [lsort -integer -index 0 $legs] {
+  lassign $leg anchor_x net_name members anchor
   set net [$block findNet $net_name]
   set name "trunk_leg_[regsub -all {\W} $net_name _]"
   set driver [odb::dbInst_create $block $leg_master $name]
@@ -109,9 +131,10 @@ dict for {net_name members} $leg_taps {
   }
   [$driver findITerm A] connect $net
   [$driver findITerm Y] connect $leg_net
-  lassign [$anchor getLocation] x y
-  $driver setLocation $x [expr {$y + round($row_height * $dbu)}]
+  set x [expr {round($leg_low + ($order + 0.5) * $step - [$leg_master getWidth] / 2)}]
+  set y [expr {$leg_edge + round(($first_depth + ($order % $leg_levels) * $row_height) * $dbu)}]
+  $driver setLocation $x $y
   $driver setPlacementStatus FIRM
-  incr turn
+  incr order
 }
 puts "trunk_taps: $taps taps, $turn leg buffers"
