@@ -89,8 +89,8 @@ proc nearest_leaf {iterm root_net} {
   return $best
 }
 # Give each memory a clock buffer of its own, driven from the net that feeds
-# the leaf buffer nearest to it, so that the memory arrives with that leaf's
-# registers. A memory's clock pins load 25 fF each in its view, and hung on a
+# the leaf buffer nearest to it and set beside that leaf's driver, so that the
+# memory arrives with that leaf's registers. A memory's clock pins load 25 fF each in its view, and hung on a
 # register leaf they took that leaf's registers to 87 ps of slew at the
 # typical corner (signoff-bank-3), against the 60 ps allowed.
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -112,7 +112,9 @@ proc macro_clock_buffer {iterm leaf} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    lassign [$iterm getAvgXY] found x y
+    # Beside the leaf's driver, among the registers: set at the memory's pin,
+    # by the bank's edge, one drew the bank's worst IR drop (0.96%, signoff-bank-4)
+    lassign [$driver getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "cts: $name on [$parent getName], beside leaf [$leaf getName]"

@@ -43,6 +43,10 @@ puts [format "grt: before repair wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" \
 # each slew and load limit in hand for the extracted wires: without it one
 # buffer's 105 loads reached 326.4 ps at the fast corner (signoff-bank-3),
 # against 320 ps.
+# A fanout limit of 32 splits the wide select nets as well: a BUFx10 on 104
+# loads passed at global route and reached 360 ps at the slow corner once
+# routed (signoff-bank-4).
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
