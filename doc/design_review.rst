@@ -41,7 +41,10 @@ First review of the plan
        overflowed (``grt-top-1`` and ``grt-top-2``) where each bank's pins
        stand in one line and over B4 and B5; the second floorplan (leg hub,
        tap buffers, F1 to F5 below) takes the overflow without rip-up from
-       441,329 to 153,471, and its global route with rip-up is still open.
+       441,329 to 153,471; with M7 kept open over the banks for the global
+       router, the lower channels empty and the leg buffers spread, 5
+       rip-up rounds leave 2,426 (``top-8``). The detailed route is still
+       open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
@@ -54,7 +57,9 @@ First review of the plan
      - Run: static IR drop at both levels on the BIST workload. The bank
        read 0.95% against its 0.8% (``signoff-bank-2``) and 0.37% with M5
        straps at 1.35 um over its macros (``signoff-bank-3``, an estimate on
-       the macros' typical view); the top has not been run.
+       the macros' typical view) and 0.96% once each memory had a clock
+       buffer of its own at its pin (``signoff-bank-4``, open); the top has
+       not been run on a routed database.
    * - R4
      - At power-up with ``tck`` stopped and ``trst_n`` low, TAP flops with a
        synchronous reset keep a random state. A BIST start bit at 1 takes the
@@ -121,8 +126,9 @@ First review of the plan
      - low
      - Every clock is defined in every mode.
      - Run: early sign-off in all four modes at both levels, then
-       ``signoff-bank-2`` and ``signoff-bank-3`` in all four modes at SS, TT
-       and FF
+       ``signoff-bank-2`` to ``signoff-bank-4`` in all four modes at SS, TT
+       and FF, and ``signoff-top-cts-6`` in all four modes on the top after
+       its tree
    * - R12
      - The locked cell ceilings are twice the plan. A bank far over its plan
        still passes them, yet no longer fits its slot at 54% utilization.
@@ -131,9 +137,10 @@ First review of the plan
        by half. The floorplan is sized for the plan, and the floorplan check
        holds each bank to its utilization.
      - Run: floorplan check in CI on the placed bank; the routed bank held
-       59.5% (``signoff-bank-2``) and holds 60.7% with the hold buffers of a
-       14 ps margin (``signoff-bank-3``, above the 60% of ``check_targets``,
-       open)
+       59.5% (``signoff-bank-2``), 60.7% with the hold buffers of a 14 ps
+       margin (``signoff-bank-3``) and 58.5% with an 11 ps margin and the
+       memories' own clock buffers (``signoff-bank-4``, within the 60% of
+       ``check_targets``)
 
 Second review of the plan
 =========================

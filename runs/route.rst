@@ -296,9 +296,66 @@ tracks while M3 and M5 overflow over the banks, where the banks' abstract
 leaves them no capacity: the router's layer assignment, not M7's capacity,
 is what to read next.
 
+Top global route: M7 over the banks
+===================================
+
+Every figure in this section comes from global routes of the top on this
+machine, with the bank views of ``signoff-bank-4`` unless named otherwise.
+
+The router gave M7 no tracks over the banks. M7 held 943,778 track-gcells
+with the banks in place; deleting every obstruction from the bank's
+abstract left that unchanged, and deleting the banks raised it to
+2,456,029. The router takes the top routing layer over a block whose
+obstructions reach the layer below as unreachable. Routing to M8 with M8's
+adjustment at 1.0 (no tracks of its own) keeps M7's tracks there, and the
+detailed router still stops at M7. On ``cts-top-13`` that alone took the
+overflow before rip-up from 154,134 to 50,335, and after 15 rounds of
+rip-up to 6,709. Of those 6,709 gcell overflows, 6,357 lay horizontally over
+B0 and B1 and in the 2.2 um south margin, where the top has no horizontal
+layer: hold buffers in the channel between B0 and B1 drew the return ports'
+nets sideways.
+
+``f035956`` removes the rows of the lower channels (855 rows, 1,710 taps),
+so that each return port's first cell sits in the hub above its pin, and
+spreads the 631 leg buffers evenly over the leg's width in the order of
+their pins instead of above them: at their pins they crowded 40 um of each
+of B4 and B5, which the nets cross on M7 alone.
+
+``top-6`` (that flow, 30 rounds): 3,176 gcell overflows after 5 rounds,
+3,789 after 10, 2,765 after 15 and 3,290 after 20 (the congestion reports'
+gcells); the router's own total over all layers was 1,474 after 30 rounds,
+in 59 minutes. Setup read -1,800 ps before repair, against -94.2 ps on the
+route before rip-up, so some nets ended on long detours, and repair made
+no progress in 15 minutes; the run was stopped. The counts by region are
+in reports/rmu_grt_top6.txt (summed by scripts/congestion_regions.py).
+The overflow left after rip-up lies where the return ports' nets rise over
+B0 and B1: the router counts 0 to 3 M7 tracks in the gcell columns beside
+each strap pair there, and about 4.3 a gcell on average with the straps
+(5.9 with no supply wire at all, against 8.9 by pitch).
+
+``top-7`` tried, on the same flow, spreading the south and north pins
+between the M7 strap pairs and setting each port buffer in line with its
+pin: 4,836 overflows after 5 rounds, 2,972 after 10 and 3,527 after 15, no
+better than ``top-6``, so neither change was kept.
+
+``top-8`` (70b16a9) stops rip-up after 5 rounds: 2,426 overflows in the
+router's total over all layers, setup -196.2 ps and hold -122.1 ps before repair and -82.7
+ps, TNS -2,625 ps and +2.6 ps after it (global-route parasitics, SS and
+FF), 35 minutes for the stage. After its tree the top read +0.3 ps setup
+and +7.6 ps hold on placement parasitics. Its detailed route, bounded at 20
+rounds, was still running when this record was written.
+
+The bank run of the fanout-limited flow (``bank-5``, 9b8ba22)
+found 242 nets over the fanout limit and buffered them (406 buffers),
+with setup +5.3 ps and hold +6.0 ps at global route; it finished detailed
+routing but wrote no database, because the detailed-route script was
+edited while it ran (openroad reads the script as it goes).
+
 Not run
 =======
 
-The top has no routed database, GDS, SPEF or whole sign-off run, so its own
-checks ran on the netlist after its tree. The ``capture`` and ``mbist`` flat
-sessions were not run.
+The top has no routed database, GDS, SPEF or whole sign-off run on routed
+wires (``signoff-top-cts-6`` ran every check on the database after its
+tree; runs/signoff.rst), so its own checks ran on the netlist after its
+tree. The ``capture`` and ``mbist`` flat sessions were not run, and flat
+timing was not rerun on ``top-8``.

@@ -455,3 +455,87 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - function.rst
+   * - ``signoff-bank-4``
+     - rmu_bank
+     - c425898, flow of f035956
+     - sign-off, all checks
+     - +10.5
+     - 0
+     - +7.7
+     - 
+     - pass
+     - 19,673
+     - 3,775.8
+     - signoff.rst
+   * - ``top-5``
+     - rmu
+     - c425898, flow of f035956 (trial, bank-3 views)
+     - global route, 30 rounds, stopped
+     - -12.1 (tree)
+     - -25.7
+     - +8.0
+     - not read
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``top-6``
+     - rmu
+     - c425898, flow of f035956
+     - global route, 30 rounds; repair stopped
+     - -1,800 (before repair)
+     - -128,163
+     - -358.3
+     - 1,474
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``top-7``
+     - rmu
+     - c425898, trial (pins between straps, port buffers in line)
+     - global route, 15 rounds, stopped
+     - -28.7 (tree)
+     - -79.2
+     - +2.8
+     - 3,527 (gcells, 15 rounds)
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``top-8``
+     - rmu
+     - c425898, flow of 70b16a9
+     - global route, 5 rounds, and repair; detailed route running
+     - -82.7
+     - -2,625.3
+     - +2.6
+     - 2,426
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-cts-6``
+     - rmu
+     - c425898, flow of f035956
+     - sign-off, all checks, after the tree
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - 3,817.3
+     - signoff.rst
+   * - ``bank-5``
+     - rmu_bank
+     - c425898, flow of 9b8ba22
+     - detailed route; no database written
+     - +5.3 (global route)
+     - 0
+     - +6.0
+     - 
+     - 
+     - 
+     - 
+     - route.rst

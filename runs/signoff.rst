@@ -2,6 +2,51 @@
 Sign-off runs
 =====================
 
+``signoff-bank-4`` is the bank of the flow of f035956 (RTL of c425898; the
+bank's RTL is unchanged since ce1b1bc), in all four modes at SS, TT and FF:
+SIGNOFF FAIL with 24 groups passed (reports/rmu_bank_signoff_4.txt, the
+tool's lines). Its figures stand in runs/signoff.csv.
+
+.. list-table:: rmu_bank, ``signoff-bank-4``
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - function
+     - design, bench (15 of 15 through the top), coverage, mutants, gatesim
+       24 of 24 pass
+   * - logic
+     - size, equiv, rtl, structure and crossings pass
+   * - layout
+     - placement, macros, grid and routing pass; DRC and LVS pass; power
+       36.9 mW on the BIST window (estimate); IR 0.957% on VDD and 0.998% on
+       VSS against 0.8%, worst at the clock buffer of ``u_store.u_macro3``
+       by the bank's edge (open)
+   * - timing
+     - setup +10.5 ps (SS), hold +7.7 ps (FF); every clock slew passes now
+       that each memory has a clock buffer of its own, so the pending row for
+       it failed as stale and is removed; electrical fails on 56 to 61 pins
+       at up to 360.1 ps (SS) and 374.9 ps (FF) against 320 ps, the loads of
+       one BUFx10 (open); sdc, constrained, exceptions and corners pass
+   * - record
+     - cell area 3,775.8 um2 against the recorded 3,958.7 (the figures are
+       now this run's)
+
+``check_targets`` on the same bank: utilization 58.5%, hold buffers 5.83% of
+cell area (2,157), SLVT 6.2%, chains 1332/1332/1332/1331 with no lockup
+latch needed, clock insertion 286.2 ps (SS) pass; clock skew 36.1 ps (SS)
+and 33.4 ps (FF) against the project's 30 ps (open).
+
+``signoff-top-cts-6`` ran every check of ``rmu`` on the top's database after
+its tree (``-D stage=cts``, flow of f035956), since the top has no routed
+database: SIGNOFF FAIL, 15 groups passed (lock, rebuilt, placement, size,
+structure, design, grid, equiv, macros, bench 17 of 17, rtl, coverage,
+gatesim 24 of 24, mutants, goals). Every check that needs wires, the GDS or
+parasitics failed or could not run; levels failed on ``signoff-bank-4``;
+record has no ``rmu`` row. Crossings found one path with no entry,
+``u_apb.state[0]`` (pclk) to ``scan_out[3]`` (clk), in every mode (open).
+The tool's lines are in reports/rmu_signoff_top_cts_6.txt.
+
 ``signoff-bank-2`` is the bank's first whole ``signoff run``, on the routed bank
 of ``route-bank-1`` (flow of 906a45e, RTL of 8301f57), in all four modes at
 SS, TT and FF. It ran with ``--record``, so its figures stand in
