@@ -17,7 +17,7 @@ LEVELS := rmu_bank rmu
 # overwrites this list, so it goes on the command line of the synthesis make.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank cts-top grt-top route-top final-top synth-top place-top timing-bank timing-top \
+.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank eco-bank final-bank abstract-bank cts-top grt-top route-top eco-top final-top synth-top place-top timing-bank timing-top \
   ci-flow check-floorplan check-targets flat-sta scan-shift xprop handoff model ci pictures signoff FORCE
 
 help:
@@ -132,14 +132,22 @@ $(BUILD)/%/route.hash: $(BUILD)/%/grt.odb FORCE
 $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 	$(call run_stage,$*,route,flow/detail_route.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/grt.odb TOP_ROUTING_LAYER=$(call top_layer,$*) $(call stage_views,$*))
 
+# ECO on the routed database: repair what the extracted wires show, and
+# route again only the nets that changed
+$(BUILD)/%/eco.hash: $(BUILD)/%/route.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/eco.tcl $(wildcard constraints/$*/*.sdc)
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
+	$(call run_stage,$*,eco,flow/eco.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/route.odb SDC=constraints/$*/flow.sdc TOP_ROUTING_LAYER=$(call top_layer,$*) $(REPAIR_CORNERS) $(call stage_views,$*))
+
 # Fill, final database, netlist, parasitics and GDS
 gds_macros = $(if $(filter rmu,$(1)),$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
 
-$(BUILD)/%/finish.hash: $(BUILD)/%/route.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/finish.tcl flow/gds.sh $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds)
+$(BUILD)/%/finish.hash: $(BUILD)/%/eco.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/eco.hash flow/finish.tcl flow/gds.sh $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/finish.hash
-	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/route.odb $(call stage_views,$*))
+	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/eco.odb $(call stage_views,$*))
 	@flow/gds.sh $(abspath $(BUILD))/$* $* $(call gds_macros,$*) > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/gds.log
 
@@ -162,6 +170,7 @@ timing-bank: $(BUILD)/rmu_bank/reports/place_summary.txt
 cts-bank: $(BUILD)/rmu_bank/cts.odb
 grt-bank: $(BUILD)/rmu_bank/grt.odb
 route-bank: $(BUILD)/rmu_bank/route.odb
+eco-bank: $(BUILD)/rmu_bank/eco.odb
 final-bank: $(BUILD)/rmu_bank/final.gds
 abstract-bank: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
 synth-top: $(BUILD)/rmu/synth/1_synth.v
@@ -170,6 +179,7 @@ timing-top: place-top $(BUILD)/rmu/reports/place_summary.txt
 cts-top: abstract-bank $(BUILD)/rmu/cts.odb
 grt-top: abstract-bank $(BUILD)/rmu/grt.odb
 route-top: abstract-bank $(BUILD)/rmu/route.odb
+eco-top: abstract-bank $(BUILD)/rmu/eco.odb
 final-top: abstract-bank $(BUILD)/rmu/final.gds
 
 # CI: the bank through placement, with its timing checks and the floorplan check

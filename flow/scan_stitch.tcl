@@ -101,6 +101,23 @@ if {$total < $chain_count} {
   error "scan: only $total scan flops"
 }
 
+# Set the pclk flops inside the last chain, between clk flops, so that every
+# chain starts and ends on the core tree whose clock times the scan ports.
+# Ended on a pclk flop, the chain's output port was a pclk-to-clk crossing.
+# The last chain holds the last clk flops in placement order, the north rows,
+# where the APB flops stand.
+set pclk_flops [lsearch -all -inline -index 1 $ordered pclk]
+if {[llength $pclk_flops] > 0} {
+  set clk_flops [lsearch -all -inline -index 1 $ordered clk]
+  set last_length [expr {$total / $chain_count}]
+  set tail [expr {($last_length - [llength $pclk_flops]) / 2}]
+  if {$tail < 1 || $last_length - [llength $pclk_flops] - $tail < 1} {
+    error "scan: [llength $pclk_flops] pclk flops do not fit between clk flops in a chain of $last_length"
+  }
+  set split [expr {[llength $clk_flops] - $tail}]
+  set ordered [concat [lrange $clk_flops 0 [expr {$split - 1}]] $pclk_flops [lrange $clk_flops $split end]]
+}
+
 # Cut the order into chains whose lengths differ by one flop at most
 set chains {}
 set start 0
