@@ -120,9 +120,13 @@ global_connect
 set end_iteration [expr {[$block getName] eq "rmu" ? 20 : 64}]
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
 puts "eco: [detailed_route_num_drvs] router violations"
+
+# Write the database before extraction, which drops the router's patches:
+# written after it, bank-6's ECO database broke corner spacing on M2 to M6
+# (2,310 places in signoff-bank-6) and lost 5 wires from the GDS
+write_db $build_dir/eco.odb
 extract_and_time after
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
   > $build_dir/reports/eco_worst.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
   >> $build_dir/reports/eco_worst.rpt
-write_db $build_dir/eco.odb
