@@ -43,8 +43,10 @@ First review of the plan
        tap buffers, F1 to F5 below) takes the overflow without rip-up from
        441,329 to 153,471; with M7 kept open over the banks for the global
        router, the lower channels empty and the leg buffers spread, 5
-       rip-up rounds leave 2,426 (``top-8``). The detailed route is still
-       open.
+       rip-up rounds leave 2,426 (``top-8``). The detailed route of
+       ``top-8`` went from 12,055 violations after its first pass to 2,103
+       after one repair round and was stopped for the final bank's views;
+       the routed top is still open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
@@ -58,8 +60,10 @@ First review of the plan
        read 0.95% against its 0.8% (``signoff-bank-2``) and 0.37% with M5
        straps at 1.35 um over its macros (``signoff-bank-3``, an estimate on
        the macros' typical view) and 0.96% once each memory had a clock
-       buffer of its own at its pin (``signoff-bank-4``, open); the top has
-       not been run on a routed database.
+       buffer of its own at its pin (``signoff-bank-4``), and 0.38% on VDD
+       and VSS with that buffer beside its leaf driver (``signoff-bank-7``
+       and ``signoff-bank-8``, estimates); the top has not been run on a
+       routed database, so the summed drop is open.
    * - R4
      - At power-up with ``tck`` stopped and ``trst_n`` low, TAP flops with a
        synchronous reset keep a random state. A BIST start bit at 1 takes the
@@ -126,7 +130,7 @@ First review of the plan
      - low
      - Every clock is defined in every mode.
      - Run: early sign-off in all four modes at both levels, then
-       ``signoff-bank-2`` to ``signoff-bank-4`` in all four modes at SS, TT
+       ``signoff-bank-2`` to ``signoff-bank-8`` in all four modes at SS, TT
        and FF, and ``signoff-top-cts-6`` in all four modes on the top after
        its tree
    * - R12
@@ -139,8 +143,9 @@ First review of the plan
      - Run: floorplan check in CI on the placed bank; the routed bank held
        59.5% (``signoff-bank-2``), 60.7% with the hold buffers of a 14 ps
        margin (``signoff-bank-3``) and 58.5% with an 11 ps margin and the
-       memories' own clock buffers (``signoff-bank-4``, within the 60% of
-       ``check_targets``)
+       memories' own clock buffers (``signoff-bank-4``), and 59.2% with the
+       fanout limit's buffers and the ECO's (``signoff-bank-7``), within the
+       60% of ``check_targets``
 
 Second review of the plan
 =========================

@@ -351,11 +351,83 @@ with setup +5.3 ps and hold +6.0 ps at global route; it finished detailed
 routing but wrote no database, because the detailed-route script was
 edited while it ran (openroad reads the script as it goes).
 
+Bank-6 and bank-7: the fanout limit and the ECO stage
+=====================================================
+
+``bank-6`` reran the bank from its tree on the flow of 9b8ba22 (fanout
+limit 32 ahead of repair at global route; each memory's clock buffer
+beside its leaf driver). Its figures equal ``bank-5``'s up to global route
+(242 nets over the fanout limit, 406 buffers; setup +5.3 ps, hold +6.0 ps),
+and a rebuild of its placement with the scan script of c502814, which
+changes nothing for a level with one clock tree, gave the same tree and
+global route to the tenth of a picosecond. Detailed routing ended with 0
+router violations in 48 minutes.
+
+The ECO stage (flow/eco.tcl, c502814) extracts the routed bank and found
+setup -5.2 ps (SS), hold +4.4 ps (FF) and 44 pins over the slew limit on 9
+nets that the fanout limit had not split. It inserted 21 buffers on those
+nets, resized 3 cells for setup and added 131 hold buffers (296 nets
+changed), took every signal wire off and routed the bank again: 0 router
+violations, +3.6 ps setup, +4.4 ps hold, no slew or load miss on its own
+extraction, in 56 minutes.
+
+Two trials of the stage failed first, and their causes stay written in the
+script:
+
+- Routing only the 897 nets that a trial ECO on ``signoff-bank-4``'s
+  routes had changed, beside the old wires of the others, read 283,141
+  violations at 30% of the router's first pass; it was stopped.
+- ``signoff-bank-6`` ran on the ECO database of the first version, which
+  wrote the database after extracting the new wires. Extraction drops the
+  router's patches, so routing failed on 2,310 corner-spacing and 8,840
+  minimum-area places, the deck on 9,144 markers and LVS on 5 wires missing
+  from the GDS, though the router had ended clean. The stage now writes
+  the database before it extracts, as finish.tcl does; ``bank-7`` reruns
+  the ECO on ``bank-6``'s routes with that order.
+
+``bank-7`` (3a64ba3) repeated the ECO's figures exactly (296 nets changed,
+0 router violations, +3.6 ps and +4.4 ps, 56 minutes) and wrote the same
+netlist. ``signoff-bank-7`` then passed routing, DRC and LVS with every
+other group, and failed only on the two pending rows that no longer fail
+(runs/signoff.rst).
+
+Everything else in ``signoff-bank-6`` passed (runs/signoff.rst): setup
++0.8 ps (SS), hold +9.0 ps (FF), slew at most 290.5 ps (SS) against 320,
+and IR 0.38% on VDD and on VSS against 0.8% (estimate), so the two misses of ``signoff-bank-4`` are closed by the flow changes.
+check_targets on that bank: utilization 59.2%, SLVT 6.1%, hold buffers
+6.28%, insertion 287.0 ps (SS); skew 35.0 ps (SS) and 32.5 ps (FF) against
+the project's 30 ps stays open.
+
+Top detailed route
+==================
+
+``top-8``'s detailed route (bank-4 views, flow of 70b16a9, 8 threads)
+ended its first pass with 12,055 violations after 65 minutes, its first
+repair round with 2,103 after 23 more, and stood at 1,795 halfway through
+the second round when it was stopped, so that the top could be rebuilt on
+the new bank's views: the route converges from the global route's 2,426
+overflows. No routed top database exists.
+
+``top-9`` rebuilt the top on ``bank-6``'s views with the scan script of
+c502814: its chain 3 now ends on ``u_counters.bank_count[257]`` (clk), with
+2 lockup latches (one into the pclk flops, one out of them). It was stopped
+at global route once the bank's views had to be written again from
+``bank-7``.
+
+``top-10`` is the top of 3a64ba3 on ``bank-7``'s views: after its tree
+-6.4 ps setup and +7.9 ps hold (placement parasitics, SS and FF); global
+route with 5 rip-up rounds left 2,001 overflows (2,426 on ``top-8``), and
+read -188.8 ps setup and -32.1 ps hold before repair, and -84.8 ps (TNS
+-1,561.8 ps) and -8.1 ps after it. Its detailed route was running when
+this record was written.
+
 Not run
 =======
 
-The top has no routed database, GDS, SPEF or whole sign-off run on routed
-wires (``signoff-top-cts-6`` ran every check on the database after its
+The ECO stage has not run on the top: with the top's setup below zero
+after global route it would route the whole top again, whose first pass
+alone took ``top-8`` 65 minutes on 8 threads. The top has no routed
+database, GDS, SPEF or whole sign-off run on routed wires (``signoff-top-cts-6`` ran every check on the database after its
 tree; runs/signoff.rst), so its own checks ran on the netlist after its
 tree. The ``capture`` and ``mbist`` flat sessions were not run, and flat
-timing was not rerun on ``top-8``.
+timing was not rerun after ``flat-cts-13``.

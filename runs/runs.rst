@@ -506,7 +506,7 @@ register-file macros rest on their typical-only view and are estimates.
    * - ``top-8``
      - rmu
      - c425898, flow of 70b16a9
-     - global route, 5 rounds, and repair; detailed route running
+     - global route, 5 rounds, and repair; detailed route stopped in its second round (1,795 violations)
      - -82.7
      - -2,625.3
      - +2.6
@@ -539,3 +539,99 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``bank-6``
+     - rmu_bank
+     - c425898, flow of c502814
+     - detailed route (0 violations) and the ECO's first version
+     - +3.6 (ECO extraction)
+     - 0
+     - +4.4
+     - 
+     - fail (patches dropped)
+     - 
+     - 3,828.1
+     - route.rst
+   * - ``signoff-bank-6``
+     - rmu_bank
+     - c425898, flow of c502814
+     - sign-off, all checks
+     - +0.8
+     - 0
+     - +9.0
+     - 
+     - fail
+     - 19,673
+     - 3,828.1
+     - signoff.rst
+   * - ``top-9``
+     - rmu
+     - c425898, flow of c502814 (bank-6 views)
+     - placement, tree; stopped at global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``bank-7``
+     - rmu_bank
+     - c425898, flow of 3a64ba3
+     - ECO rerun, finish, views
+     - +3.6 (ECO extraction)
+     - 0
+     - +4.4
+     - 
+     - 
+     - 
+     - 3,828.1
+     - route.rst
+   * - ``signoff-bank-7``
+     - rmu_bank
+     - c425898, flow of 3a64ba3
+     - sign-off, all checks
+     - +0.8
+     - 0
+     - +9.0
+     - 
+     - pass
+     - 19,673
+     - 3,828.1
+     - signoff.rst
+   * - ``top-10``
+     - rmu
+     - c425898, flow of 3a64ba3 (bank-7 views)
+     - global route, 5 rounds, and repair; detailed route running
+     - -84.8
+     - -1,561.8
+     - -8.1
+     - 2,001
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-bank-8``
+     - rmu_bank
+     - c425898, flow of 3a64ba3
+     - sign-off, all checks, recorded: SIGNOFF PASS
+     - +0.8
+     - 0
+     - +9.0
+     - 
+     - pass
+     - 19,673
+     - 3,828.1
+     - signoff.rst
+   * - ``top10-cts-crossings``
+     - rmu
+     - c425898, flow of 3a64ba3
+     - sign-off crossings only, after the tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - signoff.rst

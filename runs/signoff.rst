@@ -2,6 +2,31 @@
 Sign-off runs
 =====================
 
+``signoff-bank-8`` is the bank of the flow of 3a64ba3 (``bank-7``: the
+fanout limit at global route, each memory's clock buffer beside its leaf
+driver, and the ECO stage; RTL of c425898), in all four modes at SS, TT and
+FF, run with ``--record``: **SIGNOFF PASS**, 27 groups passed, with frozen,
+antenna, rebuilt, levels, goals, faults and record not applicable
+(reports/rmu_bank_signoff_8.txt, the tool's lines). Setup +0.8 ps (SS),
+hold +9.0 ps (FF), slew at most 290.5 ps (SS) against 320, IR 0.38% on
+VDD and VSS against 0.8% and power 36.9 mW on the BIST window (estimates,
+on the macros' typical view), 0 router violations, DRC and LVS pass, bench
+15 of 15, gatesim 24 of 24, coverage and mutants pass. runs/signoff.csv
+holds its figures.
+
+``signoff-bank-7`` ran on the same database before the pending rows of the
+bank's slew and IR were removed: 26 groups passed and electrical and ir
+failed only because those rows no longer failed. ``signoff-bank-6`` ran on
+the first version of the ECO stage, which wrote its database after
+extraction and so lost the router's patches: routing, DRC and LVS failed
+(runs/route.rst), the rest as in ``signoff-bank-7``.
+
+``top10-cts-crossings`` (``--only crossings`` on ``top-10``'s database
+after its tree, ``-D stage=cts``): 16 of 17 items pass; the pclk-to-
+``scan_out[3]`` crossing is gone with the chain change of c502814, and the
+only failure was its pending row, now removed, with the ``static`` entry
+that had listed the chain's earlier APB ending.
+
 ``signoff-bank-4`` is the bank of the flow of f035956 (RTL of c425898; the
 bank's RTL is unchanged since ce1b1bc), in all four modes at SS, TT and FF:
 SIGNOFF FAIL with 24 groups passed (reports/rmu_bank_signoff_4.txt, the

@@ -152,9 +152,3 @@ scheme = "qualified"
 from = ["u_counters.read_data"]
 to = ["u_apb.read_word"]
 reason = "the read word holds still from the core side's answer until the next request, and the APB side takes it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "static"
-from = ["u_apb.request_index"]
-to = ["scan_out"]
-reason = "scan_out[3] ends the top's chain 3 on an APB flop and carries data only in shift, where clk and pclk are in phase"

@@ -15,20 +15,22 @@ arbiter, APB registers and an IEEE 1149.1 TAP with memory BIST control.
 
 ![Routed merge bank](runs/rmu_bank_final.png)
 
-The design is **not signed off**. The merge bank is routed to GDS and has a
-full sign-off run (`signoff-bank-4`) with every miss listed in
-`signoff/pending`. The top is built through global route (`top-8`): the
-global router now keeps M7's tracks over the banks, the lower channels hold
-no cells and the leg buffers are spread over the leg, which took the overflow
-from 154,134 to 2,426. Its detailed route had not ended when this was
-written, so it has no routed database, GDS or sign-off run on wires; a whole
-`signoff run` on its database after the tree (`signoff-top-cts-6`) passes 15
-groups. The RTL is frozen at c2f2a73; c425898 changed it since, for the
-four-state check, with the reason in its commit.
+The design is **not signed off**. The merge bank is routed to GDS, with an
+ECO stage on its routed database, and is signed off at its level: its whole
+sign-off run (`signoff-bank-8`, flow of 3a64ba3) reads SIGNOFF PASS
+(`runs/signoff.rst`). The
+top is built through global route on the final bank's views (`top-10`,
+2,001 overflows after 5 rip-up rounds); `top-8`'s detailed route on the
+earlier views went from 12,055 violations to 2,103 in one repair round and
+was stopped, so the top has no routed database, GDS or sign-off run on
+wires yet. A whole `signoff run` on its database after the tree
+(`signoff-top-cts-6`) passes 15 groups. The RTL is frozen at c2f2a73;
+c425898 changed it since, for the four-state check, with the reason in its
+commit.
 
 ## Targets and results
 
-Figures of `signoff-bank-4` come from the flow of f035956 and the RTL of
+Figures of `signoff-bank-8` come from the flow of 3a64ba3 and the RTL of
 c425898 (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
@@ -37,27 +39,27 @@ register-file macros rest on their typical-only view and are estimates.
 | Return throughput | at least 1.98 beats a cycle | 2.00 | bench `workload`, `rtl-skid-2`, RTL of c2f2a73 |
 | Reissue throughput | at least 0.99 beats a cycle | 1.00 | bench `workload`, `rtl-skid-2`, RTL of c2f2a73 |
 | Last beat to first reissue beat, uncontended | at most 12 cycles | 10 | bench `latency`, `rtl-skid-2`, RTL of c2f2a73 |
-| Bank setup, every mode, SS and FF, extracted | 0 ps | +10.5 ps (SS) | `signoff-bank-4` |
-| Bank hold, every mode, SS and FF, extracted | 0 ps | +7.7 ps (FF) | `signoff-bank-4` |
-| Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew up to 374.9 ps (FF) on 61 pins of one BUFx10 (open); clock slew passes | `signoff-bank-4` |
-| Top setup and hold after the clock tree, SS and FF | 0 ps | +0.3 ps and +7.6 ps after the tree; -82.7 ps and +2.6 ps after global route and repair (no detailed route yet) | `top-8`, flow of 70b16a9 |
+| Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-8` |
+| Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-8` |
+| Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8` |
+| Top setup and hold after the clock tree, SS and FF | 0 ps | -6.4 ps and +7.9 ps after the tree; -84.8 ps and -8.1 ps after global route and repair (no detailed route yet) | `top-10`, flow of 3a64ba3 |
 | Flat timing, routed bank with the top after its tree | 0 ps | func SS setup -93.0 ps, hold -8.2 ps, from clock spread (open) | `flat-cts-13` |
 | Bank flops against the top's registers, clock arrival | balanced | -19 to +7 ps of the top's 673 ps mean | `cts-top-11` |
-| Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 36.1 ps (open) and 286.2 ps | `check_targets` on the final bank of `signoff-bank-4` |
-| Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-4` |
+| Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps | `check_targets` on the final bank of `signoff-bank-8` |
+| Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-8` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 13,980 synthesized | `synth-top`, RTL of c2f2a73 |
-| Bank utilization | 54% at the floorplan, at most 60% routed | 58.5% routed | `check_targets` on the final bank of `signoff-bank-4` |
+| Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on the final bank of `signoff-bank-8` |
 | Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check-floorplan`, `place-top-11` |
-| SLVT share of cells | at most 35% | bank 6.2% | `check_targets` on the final bank of `signoff-bank-4` |
-| Hold buffers | under 10% of cell area | bank 5.83% | `check_targets` on the final bank of `signoff-bank-4` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with one lockup latch; shift simulation passes through all 36 chains of the top after its tree | `signoff-bank-3`, `place-top-11`, `scan-top-cts-13` |
-| Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-4` |
-| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; top (netlist after its tree): 24 of 24 | `signoff-bank-4`, `signoff-top-cts-6` |
+| SLVT share of cells | at most 35% | bank 6.1% | `check_targets` on the final bank of `signoff-bank-8` |
+| Hold buffers | under 10% of cell area | bank 6.28% | `check_targets` on the final bank of `signoff-bank-8` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331, shift simulation passes on the final bank netlist; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; shift simulation passed through all 36 chains of the top after its tree before that change | `signoff-bank-8`, `top-10`, `scan-top-cts-13` |
+| Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-8` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; top (netlist after its tree): 24 of 24 | `signoff-bank-8`, `signoff-top-cts-6` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `rtl-skid-mut`, `signoff-bank-3` |
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
-| Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-4` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.96% VDD, 1.00% VSS at a memory clock buffer (estimate, open; 0.37% in `signoff-bank-3` before the buffers); top not run | `signoff-bank-4` |
-| Four-state reset | no control output unknown | bank passes (20 outputs); top after its tree failed on `reissue_warp_ready`, fixed in c425898, and the synthesized top passes (14 outputs) | `xprop` runs |
+| Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS (estimate); top and the summed drop not run | `signoff-bank-8` |
+| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); top after its tree failed on `reissue_warp_ready`, fixed in c425898, and the synthesized top passes (14 outputs) | `xprop` runs |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -76,7 +78,7 @@ read in place. Nothing of the kit is copied into the repository.
 |---|---|
 | `make ci` | The test command: signoff's lock, design, bench, mutant and coverage checks at both levels, the bank through placement with the floorplan check, and signoff's early run on the placed bank and the synthesized top. About 25 minutes. |
 | `make place-bank`, `make place-top` | Synthesis (ORFS), floorplan, power grid, scan flop swap, and placement with scan stitching, of a level, into `build/LEVEL/`. Each stage reruns only when the content of its inputs changes. |
-| `make cts-bank`, `grt-bank`, `route-bank`, `final-bank` (and `-top`) | Clock tree with timing repair at SS and FF, global route with repair, detailed route, then fill, final database, netlist, SPEF and GDS (`build/LEVEL/final.*`). |
+| `make cts-bank`, `grt-bank`, `route-bank`, `eco-bank`, `final-bank` (and `-top`) | Clock tree with timing repair at SS and FF, global route with repair, detailed route, an ECO on the extracted routes (it repairs and routes the level again only when setup, hold, slew or load miss), then fill, final database, netlist, SPEF and GDS (`build/LEVEL/final.*`). |
 | `make abstract-bank` | The bank's LEF and its slow, fast and typical timing views, each corner in a session of its own, from the final bank. |
 | `make signoff` | Both levels to GDS, `signoff run` at both levels, and the project's own checks below. Hours; outside CI. |
 | `make check-targets LEVEL=...` | Utilization, channels, SLVT share, hold buffers, clock skew and insertion, chain balance and lockup latches, bumps, and the summed IR drop. |
@@ -110,18 +112,17 @@ committed files.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top has no routed database yet. Its global route keeps 2,426
-  overflows after 5 rip-up rounds (`top-8`), most where the return ports'
-  nets rise over B0 and B1 between the M7 strap pairs, and its detailed
-  route was still running when this was written (`runs/route.rst`). The
-  M7 straps over the banks take a quarter of M7's tracks there.
-- Flat timing misses by clock spread (`flat-cts-13`); it was not rerun on
-  `top-8`.
-- The bank's two new misses (slew on one wide net, IR at a memory clock
-  buffer) have flow fixes in 9b8ba22 that no finished run has tested yet:
-  `bank-5` wrote no database.
-- The flow has no ECO stage: an ECO on the routed bank rerouted every net
-  (666,082 router violations) and was stopped.
-- Scan shift and the four-state check ran on the top's netlist after its
-  tree, not on a final netlist.
+- The top has no routed database yet. `top-10` (the final bank's views)
+  ends global route with 2,001 overflows after 5 rip-up rounds; `top-8`'s
+  detailed route on the earlier views converged to 2,103 violations after
+  one repair round before it was stopped (`runs/route.rst`).
+- The ECO stage (`flow/eco.tcl`) routes the whole level again when it
+  repairs anything: routing only the changed nets beside the old wires
+  failed. It has closed the bank (`bank-7`); on the top it would cost a
+  second full detailed route.
+- Flat timing misses by clock spread (`flat-cts-13`); it has not been rerun
+  since.
+- The bank's clock skew (35.0 ps) is over the project's 30 ps budget.
+- Scan shift and the four-state check ran on the final bank netlist, and on
+  the top's netlist after its tree, not on a final top netlist.
 - `make signoff` has not been run from a clean checkout to the end.
