@@ -7,8 +7,15 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
-# Pin the thread count so that placement repeats exactly
+# Pin the thread count so that placement repeats exactly. The top runs on
+# more threads, since its detailed route is the longest stage of the build.
 NUM_CORES := 8
+TOP_CORES := 12
+level_cores = $(if $(filter rmu,$(1)),$(TOP_CORES),$(NUM_CORES))
+
+# Levels whose routed database goes through the ECO stage; for any other
+# level the routed database passes on unchanged, which the stage's log says
+ECO_LEVELS ?= rmu_bank rmu
 
 RTL := $(sort $(wildcard rtl/*.sv))
 LEVELS := rmu_bank rmu
@@ -17,7 +24,7 @@ LEVELS := rmu_bank rmu
 # overwrites this list, so it goes on the command line of the synthesis make.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank eco-bank final-bank abstract-bank cts-top grt-top route-top eco-top final-top synth-top place-top timing-bank timing-top \
+.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank eco-bank final-bank abstract-bank check-views release-views cts-top grt-top route-top eco-top final-top synth-top place-top timing-bank timing-top \
   ci-flow check-floorplan check-targets flat-sta scan-shift xprop handoff model ci pictures signoff FORCE
 
 help:
@@ -56,7 +63,7 @@ define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@start=$$(date +%s); \
 	env FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(abspath $(BUILD))/$(1) \
-	  EXCERPT_DIR=$(abspath $(BUILD))/flow/reports NUM_CORES=$(NUM_CORES) DESIGN=$(1) $(4) \
+	  EXCERPT_DIR=$(abspath $(BUILD))/flow/reports NUM_CORES=$(call level_cores,$(1)) DESIGN=$(1) $(4) \
 	  openroad -no_init -no_splash -exit $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { grep -E "ERROR|Error" $(BUILD)/$(1)/logs/$(2).log | tail -20; exit 1; }; \
 	grep -E "^(floorplan:|scan:|timing:|place:|pdn:|abstract:|level |wns_ps|tns_ps|hold_wns_ps|cells |[a-z]+_pct|[a-z_]+_um2)" \
@@ -65,12 +72,16 @@ define run_stage
 	cat $(BUILD)/$(1)/logs/$(2).time
 endef
 
-# Top-level stages read the placed bank's abstract
-TOP_VIEWS := BANK_LEF=$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank.lef \
-  BANK_VIEWS=$(abspath $(BUILD))/rmu_bank/abstract
+# Top-level stages read the bank's released views (views/rmu_bank), so that
+# the top is built beside the bank rather than after it. make release-views
+# copies the rebuilt bank's abstract there, and make check-views, which the
+# top's finish runs first, fails when the two differ.
+VIEWS := views/rmu_bank
+VIEW_FILES := $(addprefix $(VIEWS)/,rmu_bank.lef rmu_bank_slow.lib rmu_bank_fast.lib rmu_bank_typical.lib)
+TOP_VIEWS := BANK_LEF=$(CURDIR)/$(VIEWS)/rmu_bank.lef BANK_VIEWS=$(CURDIR)/$(VIEWS)
 stage_views = $(if $(filter rmu,$(1)),$(TOP_VIEWS))
-bank_lef = $(if $(filter rmu,$(1)),$(BUILD)/rmu_bank/abstract/rmu_bank.lef)
-bank_lib = $(if $(filter rmu,$(1)),$(BUILD)/rmu_bank/abstract/rmu_bank_slow.lib)
+bank_lef = $(if $(filter rmu,$(1)),$(VIEWS)/rmu_bank.lef)
+bank_lib = $(if $(filter rmu,$(1)),$(VIEWS)/rmu_bank_slow.lib)
 
 # Floorplan
 $(BUILD)/%/floorplan.hash: $(BUILD)/%/synth/1_synth.v FORCE
@@ -109,7 +120,7 @@ $(BUILD)/%/reports/place_summary.txt: $(BUILD)/%/timing.hash
 
 # Clock tree and repair, at the slow and fast corners, on the flow's SDC
 top_layer = $(if $(filter rmu,$(1)),M7,M6)
-bank_views = $(if $(filter rmu,$(1)),$(wildcard $(BUILD)/rmu_bank/abstract/*.lib) $(BUILD)/rmu_bank/abstract/rmu_bank.lef)
+bank_views = $(if $(filter rmu,$(1)),$(VIEW_FILES))
 REPAIR_CORNERS := "LIB_CORNERS=SS FF"
 
 $(BUILD)/%/cts.hash: $(BUILD)/%/place.odb FORCE
@@ -133,18 +144,25 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.hash
 	$(call run_stage,$*,route,flow/detail_route.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/grt.odb TOP_ROUTING_LAYER=$(call top_layer,$*) $(call stage_views,$*))
 
 # ECO on the routed database: repair what the extracted wires show, and
-# route again only the nets that changed
+# route the level again when anything changed
+eco_setting = $(if $(filter $(1),$(ECO_LEVELS)),run,skip)
+
 $(BUILD)/%/eco.hash: $(BUILD)/%/route.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/eco.tcl $(wildcard constraints/$*/*.sdc)
+	@flow/stamp.sh $@ $(BUILD)/$*/route.hash flow/eco.tcl $(wildcard constraints/$*/*.sdc) -- $(call eco_setting,$*)
+
+eco_skip = @echo "eco: $(1) is not in ECO_LEVELS ($(ECO_LEVELS)), so its routed database passes on unchanged" | tee $(BUILD)/$(1)/logs/eco.log; cp $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/eco.odb
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.hash
-	$(call run_stage,$*,eco,flow/eco.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/route.odb SDC=constraints/$*/flow.sdc TOP_ROUTING_LAYER=$(call top_layer,$*) $(REPAIR_CORNERS) $(call stage_views,$*))
+	$(if $(filter run,$(call eco_setting,$*)),$(call run_stage,$*,eco,flow/eco.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/route.odb SDC=constraints/$*/flow.sdc TOP_ROUTING_LAYER=$(call top_layer,$*) $(REPAIR_CORNERS) $(call stage_views,$*)),$(call eco_skip,$*))
 
 # Fill, final database, netlist, parasitics and GDS
-gds_macros = $(if $(filter rmu,$(1)),$(abspath $(BUILD))/rmu_bank/abstract/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
+gds_macros = $(if $(filter rmu,$(1)),$(CURDIR)/$(VIEWS)/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
 
 $(BUILD)/%/finish.hash: $(BUILD)/%/eco.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/eco.hash flow/finish.tcl flow/gds.sh $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds)
+	@flow/stamp.sh $@ $(BUILD)/$*/eco.hash flow/finish.tcl flow/gds.sh $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
+
+# The top's layout takes the bank's GDS, which must match the released views
+$(BUILD)/rmu/finish.hash: check-views
 
 $(BUILD)/%/final.gds: $(BUILD)/%/finish.hash
 	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/eco.odb $(call stage_views,$*))
@@ -163,6 +181,16 @@ $(BUILD)/rmu_bank/abstract/rmu_bank.lef: $(BUILD)/rmu_bank/abstract.hash
 
 $(BUILD)/rmu_bank/abstract/rmu_bank_slow.lib: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
 
+# The rebuilt bank's abstract against the released views
+check-views: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
+	@scripts/check_views.sh $(BUILD)/rmu_bank/abstract $(VIEWS)
+
+# Release the rebuilt bank's abstract as the views that the top reads
+release-views: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
+	@mkdir -p $(VIEWS)
+	cp $(patsubst $(VIEWS)/%,$(BUILD)/rmu_bank/abstract/%,$(VIEW_FILES)) $(VIEWS)/
+	@scripts/check_views.sh $(BUILD)/rmu_bank/abstract $(VIEWS)
+
 # Level targets
 synth-bank: $(BUILD)/rmu_bank/synth/1_synth.v
 place-bank: $(BUILD)/rmu_bank/place.odb
@@ -174,13 +202,13 @@ eco-bank: $(BUILD)/rmu_bank/eco.odb
 final-bank: $(BUILD)/rmu_bank/final.gds
 abstract-bank: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
 synth-top: $(BUILD)/rmu/synth/1_synth.v
-place-top: abstract-bank $(BUILD)/rmu/place.odb
+place-top: $(BUILD)/rmu/place.odb
 timing-top: place-top $(BUILD)/rmu/reports/place_summary.txt
-cts-top: abstract-bank $(BUILD)/rmu/cts.odb
-grt-top: abstract-bank $(BUILD)/rmu/grt.odb
-route-top: abstract-bank $(BUILD)/rmu/route.odb
-eco-top: abstract-bank $(BUILD)/rmu/eco.odb
-final-top: abstract-bank $(BUILD)/rmu/final.gds
+cts-top: $(BUILD)/rmu/cts.odb
+grt-top: $(BUILD)/rmu/grt.odb
+route-top: $(BUILD)/rmu/route.odb
+eco-top: $(BUILD)/rmu/eco.odb
+final-top: $(BUILD)/rmu/final.gds
 
 # CI: the bank through placement, with its timing checks and the floorplan check
 CI_STAGES := synth floorplan pdn scan place timing
@@ -201,7 +229,7 @@ check-floorplan:
 check-targets:
 	@test -n "$(LEVEL)" || { echo "check-targets: set LEVEL"; exit 1; }
 	env FLOW_HOME=$(FLOW_HOME) LEVEL=$(LEVEL) BUILD_DIR=$(abspath $(BUILD))/$(LEVEL) \
-	  BANK_VIEWS=$(abspath $(BUILD))/rmu_bank/abstract \
+	  BANK_VIEWS=$(CURDIR)/$(VIEWS) \
 	  openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
 # Scan shift through every chain and the four-state reset check, on the final netlists

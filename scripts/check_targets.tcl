@@ -223,7 +223,7 @@ group clocks {rmu_bank rmu} {
     }
     read_liberty -corner $corner $platform_dir/lib/NLDM/fakeregfile_128x64.lib
     if {$level eq "rmu"} {
-      set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "$build_dir/../rmu_bank/abstract"}]
+      set bank_views [expr {[info exists ::env(BANK_VIEWS)] ? $::env(BANK_VIEWS) : "[file dirname [file dirname [file normalize [info script]]]]/views/rmu_bank"}]
       read_liberty -corner $corner [require_file $bank_views/rmu_bank_$view.lib]
     }
   }

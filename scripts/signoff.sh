@@ -35,10 +35,20 @@ verdict() {
     [ "$status" -eq 0 ] && grep -q "SIGNOFF PASS" "$log"
 }
 
-# Build the bank to GDS and its views, then sign it off beside the top's build
-step "rmu_bank to GDS and views" make final-bank abstract-bank
+# Build the bank to GDS and its views, and beside it the top on the bank's
+# released views up to its ECO database; the top's finish waits for the bank,
+# whose rebuilt views must match the released ones
+make final-bank abstract-bank > build/logs/make_bank.log 2>&1 &
+bank_build=$!
+make eco-top > build/logs/make_top.log 2>&1 &
+top_build=$!
+step "rmu_bank to GDS and views" wait $bank_build
+tail -3 build/logs/make_bank.log
+step "released bank views match the rebuilt bank" make check-views
 verdict rmu_bank > build/logs/signoff_rmu_bank.verdict 2>&1 &
 bank_signoff=$!
+step "rmu to its ECO database" wait $top_build
+tail -3 build/logs/make_top.log
 step "rmu to GDS" make final-top
 step "rmu_bank sign-off (SIGNOFF PASS)" wait $bank_signoff
 cat build/logs/signoff_rmu_bank.verdict

@@ -38,9 +38,9 @@ reason = "scan flops are swapped in and stitched after synthesis, so the RTL tie
 
 [[macro]]
 name = "rmu_bank"
-lef = "build/rmu_bank/abstract/rmu_bank.lef"
+lef = "views/rmu_bank/rmu_bank.lef"
 gds = "build/rmu_bank/final.gds"
-lib = { slow = "build/rmu_bank/abstract/rmu_bank_slow.lib", typical = "build/rmu_bank/abstract/rmu_bank_typical.lib", fast = "build/rmu_bank/abstract/rmu_bank_fast.lib" }
+lib = { slow = "views/rmu_bank/rmu_bank_slow.lib", typical = "views/rmu_bank/rmu_bank_typical.lib", fast = "views/rmu_bank/rmu_bank_fast.lib" }
 
 # Top port entries beside the locked ones
 

@@ -37,7 +37,7 @@ done
 echo "flat_sta test: writing the placed levels' netlists and parasitics"
 env ODB=build/rmu_bank/place.odb OUT=$work/bank \
     openroad -no_init -no_splash -exit $cases/placed_views.tcl > $work/bank_views.log 2>&1
-env ODB=build/rmu/place.odb OUT=$work/top BANK_LIB=build/rmu_bank/abstract/rmu_bank_slow.lib \
+env ODB=build/rmu/place.odb OUT=$work/top BANK_LIB=views/rmu_bank/rmu_bank_slow.lib \
     openroad -no_init -no_splash -exit $cases/placed_views.tcl > $work/top_views.log 2>&1
 views="TOP_NETLIST=$work/top.v BANK_NETLIST=$work/bank.v TOP_SPEF=$work/top.spef"
 
