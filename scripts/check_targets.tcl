@@ -139,6 +139,10 @@ group channels rmu {
     file delete $scratch/$stage.odb
     file link -symbolic $scratch/$stage.odb [file normalize $path]
   }
+  # The floorplan check also reads the floorplan stage's log
+  file mkdir $scratch/logs
+  file delete $scratch/logs/floorplan.log
+  file link -symbolic $scratch/logs/floorplan.log [file normalize [require_file $build_dir/logs/floorplan.log]]
   set floorplan_env [list LEVEL=$level BUILD_DIR=$scratch FLOW_DIR=$root/flow FLOW_HOME=$::env(FLOW_HOME)]
   catch {exec env {*}$floorplan_env openroad -no_init -no_splash -exit $root/scripts/check_floorplan.tcl 2>@1} output
   set channels 0
