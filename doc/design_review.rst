@@ -45,8 +45,11 @@ First review of the plan
        router, the lower channels empty and the leg buffers spread, 5
        rip-up rounds leave 2,426 (``top-8``). The detailed route of
        ``top-8`` went from 12,055 violations after its first pass to 2,103
-       after one repair round and was stopped for the final bank's views;
-       the routed top is still open.
+       after one repair round and was stopped for the final bank's views.
+       ``top-11`` (the released views of ``bank-8``) routed from 2,001
+       overflows to 57 violations in 20 rounds; they stand at B5's west pin
+       edge and the south edge of B0 and B1, and stay open
+       (``signoff-top-11``).
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
@@ -62,8 +65,9 @@ First review of the plan
        the macros' typical view) and 0.96% once each memory had a clock
        buffer of its own at its pin (``signoff-bank-4``), and 0.38% on VDD
        and VSS with that buffer beside its leaf driver (``signoff-bank-7``
-       and ``signoff-bank-8``, estimates); the top has not been run on a
-       routed database, so the summed drop is open.
+       to ``signoff-bank-9``, estimates). The routed top reads 7.45% on VDD
+       and 5.71% on VSS against 1.6%, worst inside B6 (``signoff-top-11``,
+       estimate), so R3 is open at the top.
    * - R4
      - At power-up with ``tck`` stopped and ``trst_n`` low, TAP flops with a
        synchronous reset keep a random state. A BIST start bit at 1 takes the
@@ -130,9 +134,9 @@ First review of the plan
      - low
      - Every clock is defined in every mode.
      - Run: early sign-off in all four modes at both levels, then
-       ``signoff-bank-2`` to ``signoff-bank-8`` in all four modes at SS, TT
-       and FF, and ``signoff-top-cts-6`` in all four modes on the top after
-       its tree
+       ``signoff-bank-2`` to ``signoff-bank-9`` in all four modes at SS, TT
+       and FF, ``signoff-top-cts-6`` in all four modes on the top after
+       its tree, and ``signoff-top-11`` in all four modes on the routed top
    * - R12
      - The locked cell ceilings are twice the plan. A bank far over its plan
        still passes them, yet no longer fits its slot at 54% utilization.
@@ -144,8 +148,9 @@ First review of the plan
        59.5% (``signoff-bank-2``), 60.7% with the hold buffers of a 14 ps
        margin (``signoff-bank-3``) and 58.5% with an 11 ps margin and the
        memories' own clock buffers (``signoff-bank-4``), and 59.2% with the
-       fanout limit's buffers and the ECO's (``signoff-bank-7``), within the
-       60% of ``check_targets``
+       fanout limit's buffers and the ECO's (``signoff-bank-7``, and
+       ``bank-8`` rebuilt), within the 60% of ``check_targets``; the routed
+       top's cells fill 9.8% of the L free of banks (``top-11``)
 
 Second review of the plan
 =========================

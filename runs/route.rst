@@ -421,13 +421,123 @@ read -188.8 ps setup and -32.1 ps hold before repair, and -84.8 ps (TNS
 -1,561.8 ps) and -8.1 ps after it. Its detailed route was running when
 this record was written.
 
+Rebuild from a clean build folder
+=================================
+
+``bank-8`` rebuilt the bank from an empty build folder on the flow of
+3a64ba3 and the RTL of c425898, on 8 threads, with nothing else running:
+synthesis 31 s, placement 92 s, tree 46 s, global route 201 s, detailed
+route 1,297 s (0 violations), ECO 1,486 s, finish and views under a minute
+each, about an hour in all. The ECO read -5.2 ps and 44 slew pins before,
+changed 296 nets and ended at +3.6 ps and +4.4 ps with 0 router
+violations, as on ``bank-6`` and ``bank-7``, and ``signoff-bank-9``
+(``-j 3``, ``--record``) read SIGNOFF PASS with the figures of
+``signoff-bank-8`` (reports/rmu_bank_signoff_9.txt). Its LEF and timing
+views are the released views in ``views/rmu_bank`` (5ad239c), which the top
+now reads, so that the two levels build side by side.
+
+check_targets on ``bank-8`` repeats ``bank-7``: utilization 59.2%, SLVT
+6.1%, hold buffers 6.28%, insertion 287.0 ps; skew 35.0 ps (SS) and
+32.5 ps (FF) over the project's 30 ps. scripts/clock_spread.tcl places
+that spread: the 16 leaf buffers under the merge unit's write gate
+(``u_merge.u_write_gate``) bring the write-data flops in at 252 to 262 ps,
+while the other 338 leaves reach 260 to 287 ps, the latest under the input
+FIFO's entry gates of port 1. Delaying the write gate's branch by about
+20 ps would bring the bank within 30 ps; it changes the bank, its views and
+so the top, and was left for the next bank run. Scan shift through the four
+chains and the four-state reset check (20 outputs) pass on ``bank-8``'s
+netlist.
+
+Top routed (top-11)
+===================
+
+``top-11`` built the top on the released views of ``bank-8`` (flow of
+5ad239c, which differs from 3a64ba3 only in where the top reads the bank's
+views, in the ECO setting and in its thread count: 12 threads for every
+top stage). Its
+figures up to global route equal ``top-10``'s: after its tree -6.4 ps and
++7.9 ps, global route 2,001 overflows after 5 rip-up rounds, -188.8 ps
+and -32.1 ps before repair and -84.8 ps (TNS -1,561.8 ps) and -8.1 ps
+after it (SS and FF, global-route parasitics). Stage times: placement
+113 s, tree 95 s, global route 1,079 s, detailed route 6,559 s.
+
+Detailed routing (20 rounds at most) went from 14,842 violations after its
+first pass (about 17 minutes) to 2,763 after round 1, 1,322, 440, then
+about 350 for four rounds and 57 at round 20, where it stopped: 55 shorts,
+1 metal spacing and 1 end-of-line keep-out, 34 of them on M6. Almost every
+short is a top net against a bank's blockage or a supply strap at a
+bank's pin edge: B5's west edge (``net8751``, ``net11906``, ``net8249``
+on M3 to M6 near y = 164 um), B4 (``net9686``), and on M6 at the south
+edge of B1, where ``ret0_data`` and ``ret1_data`` wires meet VDD
+(y = 6.8 to 12.3 um). The ECO stage was left out for this run
+(``make final-top ECO_LEVELS=rmu_bank``), so the top's final database is
+the routed one with fill, its netlist, SPEF and GDS (41 s).
+
+The ECO stage was also started on the same routed database with the
+Makefile's settings in a separate folder, beside the sign-off run. On its
+own extraction it read -85.7 ps setup (TNS -1,242.3 ps), -15.9 ps hold and
+114 slew pins before repair; it buffered 143 nets for slew (101 buffers),
+resized 51 cells without moving the worst setup path (-85.7 ps at
+``ret0_credit[5]``), and closed hold to +8.0 ps with 99 buffers (508 nets
+changed). It was stopped in its detailed route's first pass, since its
+result could not be signed off before this record: the top's setup miss
+is not one that sizing can repair.
+
+The layout picture is rmu_final.png. check_targets on the final top: L
+utilization 66.9% of the L (cells fill 9.8% of the part free of banks),
+channels 9.70 um, SLVT 15.7%, hold buffers 5.10%, chains 861/861/860/860
+with 2 lockup latches, bumps on the 50 um lattice (22 VDD, 23 VSS). Every
+clock misses the project's tree budgets: ``clk`` 520.3 to 638.8 ps at SS
+(skew 118.6 ps, insertion 638.8 ps), ``pclk`` 593.9 to 691.3 ps, ``tck``
+276.8 to 400.7 ps, against 30 ps of skew and 300 ps of insertion. The
+top's ``clk`` registers are delayed to meet the banks' flops, whose own
+tree takes 287 ps inside the bank, so a 300 ps insertion budget for the
+whole tree cannot hold at the top; the skew is the top tree's own spread.
+Scan shift through all 36 chains (390 s) and the four-state reset check
+(14 outputs) pass on the final top netlist with ``bank-8``'s netlist.
+
+Flat timing (``flat-final-11``, both levels' final netlists and SPEFs,
+every mode at SS and FF, ``make flat-sta``):
+
+.. list-table:: Flat timing of top-11 with bank-8
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``func``, SS
+     - -77.8 (TNS -3,830.1)
+     - -2.1
+   * - ``shift``, SS
+     - -209.2
+     - -24.3
+   * - ``capture``, SS
+     - -209.2
+     - -2.1
+   * - ``mbist``, SS
+     - -77.8
+     - -2.1
+   * - ``func``, FF
+     - +87.1
+     - -2.0
+   * - ``shift``, FF
+     - +283.1
+     - -17.1
+   * - ``capture``, FF
+     - +87.1
+     - -2.0
+   * - ``mbist``, FF
+     - +87.1
+     - -2.0
+
+The ``shift`` and ``capture`` misses at SS are ``rst_n`` into the
+counters' synchronous resets (``u_counters.bank_count``), which test mode
+takes straight from the pin; the ``func`` misses are the banks' reissue
+and credit outputs into the top's reissue registers and ports.
+
 Not run
 =======
 
-The ECO stage has not run on the top: with the top's setup below zero
-after global route it would route the whole top again, whose first pass
-alone took ``top-8`` 65 minutes on 8 threads. The top has no routed
-database, GDS, SPEF or whole sign-off run on routed wires (``signoff-top-cts-6`` ran every check on the database after its
-tree; runs/signoff.rst), so its own checks ran on the netlist after its
-tree. The ``capture`` and ``mbist`` flat sessions were not run, and flat
-timing was not rerun after ``flat-cts-13``.
+The ECO stage on the top was stopped before its route ended (above), so
+no routed top has been through it. The top's 57 router violations were not
+repaired by hand.

@@ -635,3 +635,63 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - signoff.rst
+   * - ``bank-8``
+     - rmu_bank
+     - c425898, flow of 3a64ba3, clean build folder
+     - synthesis to views; views released (5ad239c)
+     - +3.6 (ECO extraction)
+     - 0
+     - +4.4
+     - 
+     - 
+     - 
+     - 3,828.1
+     - route.rst
+   * - ``signoff-bank-9``
+     - rmu_bank
+     - c425898, flow of 3a64ba3
+     - sign-off, all checks, recorded: SIGNOFF PASS
+     - +0.8
+     - 0
+     - +9.0
+     - 
+     - pass
+     - 19,673
+     - 3,828.1
+     - signoff.rst
+   * - ``top-11``
+     - rmu
+     - c425898, flow of 5ad239c (bank-8's released views)
+     - detailed route (57 violations), finish and GDS without the ECO
+     - -84.8 (global route)
+     - -1,561.8
+     - -8.1
+     - 2,001
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-11``
+     - rmu
+     - c425898, flow of 5ad239c
+     - sign-off, all checks, recorded, on top-11's final database
+     - -70.2
+     - 
+     - -3.2 (FF)
+     - 
+     - fail (8 markers)
+     - 
+     - 
+     - signoff.rst
+   * - ``flat-final-11``
+     - both
+     - c425898
+     - flat timing, final netlists and SPEFs of top-11 and bank-8, every mode at SS and FF
+     - -209.2 (shift, SS)
+     - 
+     - -24.3 (shift, SS)
+     - 
+     - 
+     - 
+     - 
+     - route.rst

@@ -2,6 +2,46 @@
 Sign-off runs
 =====================
 
+``signoff-top-11`` is the first whole sign-off run of the routed top:
+``top-11`` (flow of 5ad239c, RTL of c425898, the released views of
+``bank-8``, no ECO stage), in all four modes at SS, TT and FF, ``-j 4``,
+with ``--record`` (reports/rmu_signoff_top_11.txt, the tool's lines).
+Passed: lock, rebuilt, size, design, structure, equiv, bench 17 of 17,
+coverage, rtl, crossings 16 of 16, grid, placement, macros, power, gatesim
+24 of 24 (among them the BIST runs with a corrupted cell, whose bench
+checks the reported bank, macro, address and bit), parasitics, corners, exceptions, constrained, sdc,
+mutants, levels and goals. Failed, each a row of signoff/pending:
+
+- routing: 10 shorts and 2 spacing rules, the router's 57 violations at
+  B5's west pin edge and at the south edge of B0 and B1;
+- lvs: 1 short, VDD to VSS through ``net11905`` and ``net11906`` there;
+- electrical: 114 pins over the 320 ps slew limit at SS, worst the test-mode
+  trunk taps of B0 and B1 (995 ps);
+- slack: func SS setup -70.2 ps (B3's reissue data into
+  ``u_reissue_output``), output setup -76.7 ps (``ret0_credit[5]``), shift
+  and capture SS setup -209.2 ps (``rst_n`` into the counters' resets),
+  hold -2.1 ps (SS), -3.2 ps (FF) and -24.3 ps (shift SS);
+- clocks: port-register skew 73.8 ps against 47.15 ps at SS, clock slew
+  331.3 ps against 60 ps at TT on 117 pins of the ``tck`` tree;
+- ir: 7.45% on VDD and 5.71% on VSS against 1.6%, worst inside B6
+  (estimate on the macros' typical view).
+
+- drc: 6 places of ``M6.AUX.3`` (M6 may not bend) and 2 of ``M7.S.1``,
+  at the same two spots (B5's west edge near (127.0, 160.0) um and B1's
+  south edge near (229.7, 6.9) um); the deck ran on 334 of the die's 1,666
+  windows, as the tool chose.
+
+Its verdict line: SIGNOFF FAIL rmu, 23 passed; failed routing, ir, drc,
+lvs, slack, clocks, electrical. Its figures are in runs/signoff.csv (power
+299.8 mW on the BIST window with each bank at its own 36.88 mW, estimate;
+wire 1,038,900 um). The summed IR check (``check_targets`` ``ir_drop`` on
+the reports of ``signoff-bank-9`` and ``signoff-top-11``) reads 1.25 x
+(0.381% + 7.45%) = 9.78% on VDD and 7.61% on VSS against 3%.
+
+``signoff-bank-9`` ran on ``bank-8``, the bank rebuilt from an empty build
+folder (``-j 3``, ``--record``): **SIGNOFF PASS**, 27 groups, with the
+figures of ``signoff-bank-8`` below (reports/rmu_bank_signoff_9.txt).
+
 ``signoff-bank-8`` is the bank of the flow of 3a64ba3 (``bank-7``: the
 fanout limit at global route, each memory's clock buffer beside its leaf
 driver, and the ECO stage; RTL of c425898), in all four modes at SS, TT and

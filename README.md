@@ -15,23 +15,23 @@ arbiter, APB registers and an IEEE 1149.1 TAP with memory BIST control.
 
 ![Routed merge bank](runs/rmu_bank_final.png)
 
+![Routed top](runs/rmu_final.png)
+
 The design is **not signed off**. The merge bank is routed to GDS, with an
-ECO stage on its routed database, and is signed off at its level: its whole
-sign-off run (`signoff-bank-8`, flow of 3a64ba3) reads SIGNOFF PASS
-(`runs/signoff.rst`). The
-top is built through global route on the final bank's views (`top-10`,
-2,001 overflows after 5 rip-up rounds); `top-8`'s detailed route on the
-earlier views went from 12,055 violations to 2,103 in one repair round and
-was stopped, so the top has no routed database, GDS or sign-off run on
-wires yet. A whole `signoff run` on its database after the tree
-(`signoff-top-cts-6`) passes 15 groups. The RTL is frozen at c2f2a73;
-c425898 changed it since, for the four-state check, with the reason in its
-commit.
+ECO stage on its routed database, and is signed off at its level: rebuilt
+from a clean build folder (`bank-8`, flow of 3a64ba3), its whole sign-off
+run (`signoff-bank-9`) reads SIGNOFF PASS (`runs/signoff.rst`), and its
+views are released in `views/rmu_bank/` for the top. The top is routed to
+GDS on those views (`top-11`, flow of 5ad239c) with 57 router violations
+left and without the ECO stage, and its whole sign-off run
+(`signoff-top-11`) fails on routing, LVS, setup, slew and IR drop, each a
+row of `signoff/pending`. The RTL is frozen at c2f2a73; c425898 changed
+it since, for the four-state check, with the reason in its commit.
 
 ## Targets and results
 
-Figures of `signoff-bank-8` come from the flow of 3a64ba3 and the RTL of
-c425898 (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
+Figures of `signoff-bank-8` and `signoff-bank-9` (the same bank, rebuilt) come from the flow of 3a64ba3 and the RTL of
+c425898; figures of `top-11`, `signoff-top-11` and `flat-final-11` from the flow of 5ad239c and the same RTL (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -42,24 +42,28 @@ register-file macros rest on their typical-only view and are estimates.
 | Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-8` |
 | Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-8` |
 | Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8` |
-| Top setup and hold after the clock tree, SS and FF | 0 ps | -6.4 ps and +7.9 ps after the tree; -84.8 ps and -8.1 ps after global route and repair (no detailed route yet) | `top-10`, flow of 3a64ba3 |
-| Flat timing, routed bank with the top after its tree | 0 ps | func SS setup -93.0 ps, hold -8.2 ps, from clock spread (open) | `flat-cts-13` |
+| Top setup and hold, every mode, SS and FF, extracted | 0 ps | func SS setup -70.2 ps (bank reissue data into the top's reissue registers) and output -76.7 ps (`ret0_credit[5]`); shift and capture SS -209.2 ps (`rst_n` into the counters); hold -2.1 ps (SS), -3.2 ps (FF), -24.3 ps (shift SS); no ECO (open) | `signoff-top-11` |
+| Flat timing, both levels' final netlists and SPEFs | 0 ps | func SS setup -77.8 ps, hold -2.1 ps; shift SS -209.2 ps and -24.3 ps; FF setup passes, hold -2.0 ps (open) | `flat-final-11` |
 | Bank flops against the top's registers, clock arrival | balanced | -19 to +7 ps of the top's 673 ps mean | `cts-top-11` |
-| Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps | `check_targets` on the final bank of `signoff-bank-8` |
+| Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps; the write gate's branch arrives about 20 ps early | `check_targets` and `clock_spread.tcl` on `bank-8` |
+| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 118.6 ps and 638.8 ps, pclk 97.4 ps and 691.3 ps, tck 123.9 ps and 400.7 ps (open) | `check_targets` on `top-11` |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-8` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 13,980 synthesized | `synth-top`, RTL of c2f2a73 |
 | Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on the final bank of `signoff-bank-8` |
-| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check-floorplan`, `place-top-11` |
-| SLVT share of cells | at most 35% | bank 6.1% | `check_targets` on the final bank of `signoff-bank-8` |
-| Hold buffers | under 10% of cell area | bank 6.28% | `check_targets` on the final bank of `signoff-bank-8` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331, shift simulation passes on the final bank netlist; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; shift simulation passed through all 36 chains of the top after its tree before that change | `signoff-bank-8`, `top-10`, `scan-top-cts-13` |
-| Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-8` |
-| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; top (netlist after its tree): 24 of 24 | `signoff-bank-8`, `signoff-top-cts-6` |
+| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-11` |
+| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-11` |
+| SLVT share of cells | at most 35% | bank 6.1%, top 15.7% | `check_targets` on `signoff-bank-8`'s bank and on `top-11` |
+| Hold buffers | under 10% of cell area | bank 6.28%, top 5.10% | `check_targets` on `signoff-bank-8`'s bank and on `top-11` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-8` and `top-11` |
+| Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-9` |
+| Top routing, LVS, equivalence, RTL match | clean | 57 router violations, 10 shorts in sign-off's routing check, 1 LVS short (open); equiv and rtl pass | `signoff-top-11` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-9`, `signoff-top-11` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `rtl-skid-mut`, `signoff-bank-3` |
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
 | Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS (estimate); top and the summed drop not run | `signoff-bank-8` |
-| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); top after its tree failed on `reissue_warp_ready`, fixed in c425898, and the synthesized top passes (14 outputs) | `xprop` runs |
+| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-11` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 7.45% on VDD and 5.71% on VSS (open); summed at 1.25 times, 9.78% and 7.61% against 3% (open); estimates | `signoff-bank-9`, `signoff-top-11`, `check_targets` |
+| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-11` |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -125,17 +129,17 @@ log says so.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top has no routed database yet. `top-10` (the final bank's views)
-  ends global route with 2,001 overflows after 5 rip-up rounds; `top-8`'s
-  detailed route on the earlier views converged to 2,103 violations after
-  one repair round before it was stopped (`runs/route.rst`).
-- The ECO stage (`flow/eco.tcl`) routes the whole level again when it
-  repairs anything: routing only the changed nets beside the old wires
-  failed. It has closed the bank (`bank-7`); on the top it would cost a
-  second full detailed route.
-- Flat timing misses by clock spread (`flat-cts-13`); it has not been rerun
-  since.
-- The bank's clock skew (35.0 ps) is over the project's 30 ps budget.
-- Scan shift and the four-state check ran on the final bank netlist, and on
-  the top's netlist after its tree, not on a final top netlist.
-- `make signoff` has not been run from a clean checkout to the end.
+- The top's detailed route ends at its 20th round with 57 violations, at
+  B5's west pin edge and on M6 at the south edge of B0 and B1
+  (`runs/route.rst`).
+- The ECO stage has not completed on the top; on `top-11`'s routes its
+  repair moved no setup path, so the top's setup misses need a change of
+  tree or placement rather than sizing.
+- The top's static IR drop (7.45% on VDD in `signoff-top-11`) is far over
+  its 1.6%, with the worst point inside a bank.
+- Both levels' clock trees are over the project's skew budget, and the
+  top's insertion budget of 300 ps cannot hold as written (see
+  `signoff/pending`).
+- `make signoff` has not been run from a clean checkout to the end; both
+  levels were rebuilt from an empty build folder stage by stage (`bank-8`,
+  `top-11`), with the top's ECO left out.
