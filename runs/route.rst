@@ -462,8 +462,9 @@ after it (SS and FF, global-route parasitics). Stage times: placement
 113 s, tree 95 s, global route 1,079 s, detailed route 6,559 s.
 
 Detailed routing (20 rounds at most) went from 14,842 violations after its
-first pass (about 17 minutes) to 2,763 after round 1, 1,322, 440, then
-about 350 for four rounds and 57 at round 20, where it stopped: 55 shorts,
+first pass (about 17 minutes) to 2,763 after round 1, 1,322 and 440, then
+stayed between 336 and 362 for six rounds, fell to 140 at round 10 and
+ended at 57 (reports/rmu_route_top11.txt), where it stopped: 55 shorts,
 1 metal spacing and 1 end-of-line keep-out, 34 of them on M6. Almost every
 short is a top net against a bank's blockage or a supply strap at a
 bank's pin edge: B5's west edge (``net8751``, ``net11906``, ``net8249``

@@ -24,8 +24,8 @@ run (`signoff-bank-9`) reads SIGNOFF PASS (`runs/signoff.rst`), and its
 views are released in `views/rmu_bank/` for the top. The top is routed to
 GDS on those views (`top-11`, flow of 5ad239c) with 57 router violations
 left and without the ECO stage, and its whole sign-off run
-(`signoff-top-11`) fails on routing, LVS, setup, slew and IR drop, each a
-row of `signoff/pending`. The RTL is frozen at c2f2a73; c425898 changed
+(`signoff-top-11`) passes 23 groups and fails on routing, DRC, LVS,
+slack, clocks, slew and IR drop, each a row of `signoff/pending`. The RTL is frozen at c2f2a73; c425898 changed
 it since, for the four-state check, with the reason in its commit.
 
 ## Targets and results
