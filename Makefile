@@ -92,7 +92,7 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.hash
 
 # Power grid
 $(BUILD)/%/pdn.hash: $(BUILD)/%/floorplan.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/floorplan.hash flow/load.tcl flow/$*/pdn.tcl
+	@flow/stamp.sh $@ $(BUILD)/$*/floorplan.hash flow/load.tcl flow/$*/pdn.tcl $(wildcard flow/$*/bumps.tcl)
 
 $(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.hash
 	$(call run_stage,$*,pdn,flow/$*/pdn.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/floorplan.odb $(call stage_views,$*))

@@ -824,21 +824,28 @@ M6. Over each macro the M5 straps stand at 1.35 um, a quarter of the core's
 pitch, and join the macro's M4 supply bars, because at 5.4 um only one or two
 straps of each rail crossed a macro and the drop in its bars took the bank to
 0.95% (``signoff-bank-2``); with them the bank reads 0.37%
-(``signoff-bank-3``). The top adds M7 straps and an M8 and M9 mesh. The bumps sit on one 50 um
-lattice over the L, with VDD and VSS alternating as a checkerboard, about 38
-sites. Same-rail bumps are therefore 70.7 um apart on the diagonal, and no point
-inside the lattice is more than 50 um from a bump of each rail. Each bump is given to sign-off as
-feed points along the M9 straps under its pad, not as one point, because M9 is
-thin and a single point adds about 1% of drop.
+(``signoff-bank-3``). The top adds M7 straps (0.544 um every 5.4 um per rail),
+an M8 and M9 mesh of 2 um straps with 1 um gaps, the rails alternating, and
+10 um straps on the pad layer at a 25 um pitch. Each rail's bumps sit on a 50
+um lattice of their own over the L, VDD from (25, 25) um and VSS offset from it
+by 25 um in x and y, so the 16 um pads of the two rails stand 35.4 um apart on
+the diagonal. That gives 45 VDD and 34 VSS bumps. Each bump is given to
+sign-off as three feed points along every M9 strap of its rail under its pad,
+not as one point, because M9 is thin and a single point adds about 1% of drop.
 
 Memory BIST on all 32 macros is the worst load, so power and IR drop are
 analysed on the BIST workload with each macro at 2 mW. Static drop must stay
 within 3% per rail at 1.25 times that draw. Static drop is linear in current, so
 this is 2.4% at the draw itself. The bank takes 0.8% and the top 1.6%, because
 the top's current travels up to 50 um from its bumps through M9, M8 and M7
-before it reaches a bank's M6 pins. The four macros alone draw 1.09 W/mm2 over a
-bank's area, so the top's share on this lattice is tight, and the IR run at both
-levels decides whether the M8 and M9 mesh must be denser.
+before it reaches a bank's M6 pins. A bank draws about 4.2 W/mm2 over its area
+on this workload, so the top's share is tight. A checkerboard of the two rails
+on one lattice read 7.45% at the top (``signoff-top-11``) and the per-rail
+lattices 5.07% on the same grid. On ``top-11``'s routes with scratch grids, the
+2 um M8 and M9 straps read 2.06% with three feed points a strap, and pad straps
+at 67% density 1.61% on VDD and 1.73% on VSS (``ir-grid-d``). The pad straps at
+80% that the flow now lays have not been measured on a routed top. These figures
+are estimates on the macros' typical view.
 
 Budgets
 =======

@@ -59,6 +59,39 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets {*}[expr {[info exists ::env(CTS_EXTRA)] ? $::env(CTS_EXTRA) : {}}]
 
+# Move each leaf buffer to the middle of its sinks. The builder sets branch
+# points over the banks and then pushes them off, so that at the top a tck
+# leaf stood in a channel 85 um from its registers in the leg hub, and its
+# pins reached 331 ps of slew at the typical corner (signoff-top-11). The
+# bank's tree is left as released.
+set moved 0
+foreach net [expr {$level eq "rmu" ? [$block getNets] : {}}] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver ""
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {$driver eq "" || $loads == 0 || ![string match clkbuf_* [$driver getName]]} continue
+  set centre_x [expr {$sum_x / $loads}]
+  set centre_y [expr {$sum_y / $loads}]
+  lassign [$driver getLocation] x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 20 * [$block getDefUnits]} {
+    $driver setLocation $centre_x $centre_y
+    incr moved
+  }
+}
+puts "cts: $moved leaf buffers moved to their sinks"
+
 # Hang each memory's clock pins on the nearest leaf net of its own clock that
 # drives registers. The builder names the register tree <clock>_regs when it
 # splits the clock gates off onto a tree of their own.

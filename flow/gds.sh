@@ -27,6 +27,11 @@ mkdir -p "$build_dir/klayout"
     --lef-files "${lefs[@]}" \
     --reference-dir "$build_dir"
 
+# Map the pad layer, which carries the top's supply mesh above M9 and which
+# the platform's map leaves out
+sed -i "s|'V9 : 95/0';|'V9 : 95/0';'Pad : 96/0';|" "$build_dir/klayout/klayout.lyt"
+grep -q "'Pad : 96/0'" "$build_dir/klayout/klayout.lyt"
+
 # The result store macro has no layout of its own
 GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name="$design" \
     -rd in_def="$build_dir/final.def" \

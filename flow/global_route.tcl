@@ -52,8 +52,12 @@ puts [format "grt: before repair wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" \
 # A fanout limit of 32 splits the wide select nets as well: a BUFx10 on 104
 # loads passed at global route and reached 360 ps at the slow corner once
 # routed (signoff-bank-4).
+# The top keeps 20%, since its long wires grew past the limit on 114 pins
+# between global route and sign-off (signoff-top-11), and its routes take
+# too long to go through the ECO as well
 set_max_fanout 32 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+set design_margin [expr {[$block getName] eq "rmu" ? 20 : 10}]
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_design.rpt

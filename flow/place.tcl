@@ -73,6 +73,12 @@ if {[file exists $enable_tree]} {
   source $enable_tree
 }
 
+# Free the test strap for repair at the top: held constant by case analysis,
+# its net across the L was left unbuffered and reached 995 ps of slew at the
+# banks' taps (signoff-top-11)
+if {[$block getName] eq "rmu"} {
+  unset_case_analysis [get_ports test_mode]
+}
 estimate_parasitics -placement
 repair_design
 

@@ -374,7 +374,7 @@ group scan {rmu_bank rmu} {
   }
 }
 
-# Bumps of each rail on a 50 um lattice
+# Bumps of each rail on a 50 um lattice of its own over the whole L
 group bumps rmu {
   set path [input POWER_SOURCES $build_dir/power_sources.toml]
   set file [open $path]
@@ -396,51 +396,141 @@ group bumps rmu {
     error "$path gives sources for [dict keys $rails], not VDD and VSS"
   }
 
-  # Gather the feed points under one 16 um pad into a bump
+  # Read the L outline from the floorplan stage's log
+  set log_path [input FLOORPLAN_LOG $build_dir/logs/floorplan.log]
+  set file [open $log_path]
+  set log [read $file]
+  close $file
+  set number {([0-9]+(?:\.[0-9]+)?)}
+  set outline [regexp -all -inline -line "^floorplan: die $number x $number um, notch from x $number and y $number" $log]
+  if {![llength $outline]} {
+    error "$log_path has no line giving the die and its notch"
+  }
+  lassign [lrange $outline end-3 end] die_width die_height notch_x notch_y
+
   set pitch 50.0
   set pad 16.0
+  set tolerance 0.01
+  set origins {VDD {25.0 25.0}}
+  dict set origins VSS [lmap value [dict get $origins VDD] {expr {$value + $pitch / 2}}]
+  set centres {}
   dict for {net points} $rails {
+    # Gather the feed points under one 16 um pad into a bump
     set bumps {}
     foreach point [lsort -real -index 1 [lsort -real -index 0 $points]] {
       lassign $point x y
-      set last [lindex $bumps end]
-      if {[llength $last] && abs([lindex $last end 1] - $y) < 0.001 && $x - [lindex $last 0 0] <= $pad} {
-        lset bumps end [concat $last [list $point]]
-      } else {
-        lappend bumps [list $point]
-      }
-    }
-    set centres [lmap bump $bumps {
-      set sum_x 0.0
-      foreach point $bump {
-        set sum_x [expr {$sum_x + [lindex $point 0]}]
-      }
-      list [expr {$sum_x / [llength $bump]}] [lindex $bump 0 1]
-    }]
-
-    # Count the bumps whose offset from the first is not a whole number of pitches
-    lassign [lindex $centres 0] origin_x origin_y
-    set off 0
-    set nearest 1e9
-    foreach centre $centres {
-      lassign $centre x y
-      foreach offset [list [expr {$x - $origin_x}] [expr {$y - $origin_y}]] {
-        set steps [expr {$offset / $pitch}]
-        if {abs($steps - round($steps)) * $pitch > 0.01} {
-          incr off
+      set found 0
+      for {set index 0} {$index < [llength $bumps]} {incr index} {
+        lassign [lindex $bumps $index 0] first_x first_y
+        if {abs($x - $first_x) <= $pad && abs($y - $first_y) <= $pad} {
+          lset bumps $index [concat [lindex $bumps $index] [list $point]]
+          set found 1
           break
         }
       }
-      foreach other $centres {
-        set distance [expr {hypot([lindex $other 0] - $x, [lindex $other 1] - $y)}]
-        if {$distance > 0} {
-          set nearest [expr {min($nearest, $distance)}]
+      if {!$found} {
+        lappend bumps [list $point]
+      }
+    }
+
+    # Place each bump on the 25 um grid within half a pad of all its feed
+    # points, in x and in y. The straps only bound a bump's x, so the mean of
+    # its feed points is no centre: two straps 10 um apart under a pad at
+    # x = 25 um average 27.5 um.
+    dict set centres $net {}
+    set off 0
+    foreach bump $bumps {
+      set on 1
+      set centre {}
+      foreach axis {0 1} {
+        set values [lsort -real [lmap point $bump {lindex $point $axis}]]
+        set low [expr {[lindex $values end] - $pad / 2 - $tolerance}]
+        set high [expr {[lindex $values 0] + $pad / 2 + $tolerance}]
+        set value [expr {ceil($low / ($pitch / 2)) * $pitch / 2}]
+        if {$value > $high} {
+          set value [expr {([lindex $values 0] + [lindex $values end]) / 2}]
+          set on 0
+        }
+        lappend centre $value
+      }
+      lassign $centre x y
+      foreach value [list $x $y] origin [dict get $origins $net] {
+        set steps [expr {($value - $origin) / $pitch}]
+        if {abs($steps - round($steps)) * $pitch > $tolerance} {
+          set on 0
+        }
+      }
+      incr off [expr {!$on}]
+      dict lappend centres $net [list $x $y]
+    }
+
+    # List the rail's lattice points whose pad lies inside the L
+    lassign [dict get $origins $net] origin_x origin_y
+    set sites {}
+    for {set x $origin_x} {$x + $pad / 2 <= $die_width} {set x [expr {$x + $pitch}]} {
+      for {set y $origin_y} {$y + $pad / 2 <= $die_height} {set y [expr {$y + $pitch}]} {
+        if {$x - $pad / 2 >= 0 && $y - $pad / 2 >= 0 && ($x + $pad / 2 <= $notch_x || $y + $pad / 2 <= $notch_y)} {
+          lappend sites [list $x $y]
         }
       }
     }
-    check "$net bump lattice" [expr {$off == 0 && [llength $centres] > 1}] \
-      [format "%d bumps, %d off the %.0f um lattice, nearest %s bumps %.1f um apart" [llength $centres] $off $pitch $net $nearest]
+    set empty 0
+    foreach site $sites {
+      lassign $site x y
+      set found 0
+      foreach centre [dict get $centres $net] {
+        if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $tolerance} {
+          set found 1
+          break
+        }
+      }
+      incr empty [expr {!$found}]
+    }
+
+    # Find each bump's nearest bump of the same rail
+    set nearest {}
+    foreach centre [dict get $centres $net] {
+      lassign $centre x y
+      set closest Inf
+      foreach other [dict get $centres $net] {
+        set distance [expr {hypot([lindex $other 0] - $x, [lindex $other 1] - $y)}]
+        if {$distance > $tolerance} {
+          set closest [expr {min($closest, $distance)}]
+        }
+      }
+      lappend nearest $closest
+    }
+    set nearest [lsort -real [concat $nearest [expr {[llength $nearest] ? {} : {Inf}}]]]
+    set spaced [expr {[llength $nearest] > 1 && abs([lindex $nearest 0] - $pitch) <= $tolerance
+                      && abs([lindex $nearest end] - $pitch) <= $tolerance}]
+
+    set count [llength [dict get $centres $net]]
+    check "$net bump lattice" [expr {$off == 0 && $empty == 0 && $count == [llength $sites] && $spaced}] \
+      [format "%d bumps for %d lattice points in the L (%d empty), %d off the %.0f um lattice at (%.0f, %.0f) um, nearest %s bump %.1f to %.1f um away" \
+        $count [llength $sites] $empty $off $pitch $origin_x $origin_y $net [lindex $nearest 0] [lindex $nearest end]]
   }
+
+  # Offset every VSS bump from a VDD bump by half a pitch in x and y
+  if {![llength [dict get $centres VDD]]} {
+    error "$path has no VDD bump"
+  }
+  lassign [lindex [dict get $centres VDD] 0] vdd_x vdd_y
+  set skewed 0
+  foreach centre [dict get $centres VSS] {
+    foreach value $centre reference [list $vdd_x $vdd_y] {
+      set offset [expr {fmod($value - $reference, $pitch)}]
+      if {$offset < 0} {
+        set offset [expr {$offset + $pitch}]
+      }
+      if {abs($offset - $pitch / 2) > $tolerance} {
+        incr skewed
+        break
+      }
+    }
+  }
+  check "VSS bump offset" [expr {$skewed == 0}] \
+    [format "%d of %d VSS bumps not at (%.0f, %.0f) um from the VDD bump at (%.1f, %.1f) modulo %.0f um" \
+      $skewed [llength [dict get $centres VSS]] [expr {$pitch / 2}] [expr {$pitch / 2}] $vdd_x $vdd_y $pitch]
 }
 
 # Static IR drop of both levels, at 1.25 times the memory BIST draw

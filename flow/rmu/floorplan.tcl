@@ -119,17 +119,31 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $keep_out -halo_width_y $pin_keep_out
 
-# No cells in the channels between the lower banks. The return ports and the
-# lower banks' scan ports enter on the south edge under the banks, and cells
-# in those channels drew the port nets sideways through the 2.2 um south
-# margin and over the banks, where the top has no horizontal layer: after 15
-# rounds of rip-up on cts-top-13, 6,357 of the 6,709 overflows lay there. With
-# the channels empty, each port's first cell sits in the hub above it and
-# the net crosses the bank on M7.
-set lower_top [expr {round(($margin + $bank_height) * $dbu)}]
+# Keep cells out of every channel between banks, and rows only in the hubs.
+# The return ports and the lower banks' scan ports enter on the south edge
+# under the banks, and cells in those channels drew the port nets sideways
+# through the 2.2 um south margin and over the banks, where the top has no
+# horizontal layer: after 15 rounds of rip-up on cts-top-13, 6,357 of the
+# 6,709 overflows lay there. In the channels of the short leg, buffers that
+# repair set there drove nets over B5 from its west edge, and the router
+# left 40 shorts against the bank's obstructions there (top-11).
+set bank_rows [list [list $margin [expr {$margin + $bank_height}]] \
+  [list $hub_top [expr {$hub_top + $bank_height}]] \
+  [list $leg_hub_top [expr {$leg_hub_top + $bank_height}]]]
+proc in_bank_row {y_low y_high} {
+  global bank_rows dbu
+  foreach span $bank_rows {
+    lassign $span low high
+    if {$y_low >= round($low * $dbu) && $y_high <= round($high * $dbu)} {
+      return 1
+    }
+  }
+  return 0
+}
 set removed_rows 0
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] <= $lower_top} {
+  set box [$row getBBox]
+  if {[in_bank_row [$box yMin] [$box yMax]]} {
     odb::dbRow_destroy $row
     incr removed_rows
   }
@@ -137,12 +151,13 @@ foreach row [$block getRows] {
 set removed_taps 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [[$inst getMaster] getName]]} continue
-  if {[lindex [$inst getLocation] 1] < $lower_top} {
+  set box [$inst getBBox]
+  if {[in_bank_row [$box yMin] [$box yMax]]} {
     odb::dbInst_destroy $inst
     incr removed_taps
   }
 }
-puts "floorplan: $removed_rows rows and $removed_taps taps removed from the lower channels"
+puts "floorplan: $removed_rows rows and $removed_taps taps removed from the channels"
 
 # Split the tie cells so that each drives its own neighbourhood
 foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
@@ -150,8 +165,13 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
 }
 
 # Spread a group of pins evenly over a stretch of one edge, each on a track
-# of its layer. ioPlacer stops on the L outline, so pins are placed one by one
-# on M5 (south and north) or M4 (west), each 0.4 um long and inside the die.
+# of its layer. ioPlacer stops on the L outline, so pins are placed one by one,
+# each 0.4 um long and inside the die. South and north pins sit on M7 under or
+# over a bank, so that their nets run straight over the bank on the one layer
+# the top has there; on M5 they turned in the 2.2 um margin and shorted with
+# the banks' M6 supply pins (top-11). Those pins keep off the columns of the
+# M7 supply straps, a VSS and a VDD strap 0.544 um wide centred 1.0 and
+# 2.088 um past each 5.4 um step from the core's edge, with 0.1 um to spare.
 proc on_track {layer position} {
   global block dbu
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
@@ -162,27 +182,58 @@ proc on_track {layer position} {
   return [expr {($origin + $track * $step) / double($dbu)}]
 }
 
+proc clear_of_straps {x} {
+  global margin
+  set phase [expr {fmod($x - $margin, 5.4)}]
+  foreach centre {1.0 2.088} {
+    if {abs($phase - $centre) < 0.272 + 0.016 + 0.1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc strap_free_tracks {low high} {
+  global block dbu
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+  set tracks [$grid getGridX]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set free {}
+  for {set track [expr {int(ceil(($low * $dbu - $origin) / double($step)))}]} \
+      {$origin + $track * $step <= $high * $dbu} {incr track} {
+    set x [expr {($origin + $track * $step) / double($dbu)}]
+    if {[clear_of_straps $x]} {
+      lappend free $x
+    }
+  }
+  return $free
+}
+
 proc place_group {names side low high} {
   global die_height
   set names [lsort -dictionary $names]
-  set step [expr {($high - $low) / [llength $names]}]
-  set position [expr {$low + $step / 2}]
-  foreach name $names {
-    switch $side {
-      south {
-        set x [on_track M5 $position]
-        place_pin -pin_name $name -layer M5 -location [list $x 0.2] -pin_size {0.024 0.4}
-      }
-      north {
-        set x [on_track M5 $position]
-        place_pin -pin_name $name -layer M5 -location [list $x [expr {$die_height - 0.2}]] -pin_size {0.024 0.4}
-      }
-      west {
-        set y [on_track M4 $position]
-        place_pin -pin_name $name -layer M4 -location [list 0.2 $y] -pin_size {0.4 0.024}
-      }
+  if {$side in {south north}} {
+    set free [strap_free_tracks $low $high]
+    if {[llength $free] < [llength $names]} {
+      error "floorplan: [llength $names] pins on the $side edge, [llength $free] free M7 tracks"
     }
-    set position [expr {$position + $step}]
+    set step [expr {[llength $free] / double([llength $names])}]
+    set index 0
+    foreach name $names {
+      set x [lindex $free [expr {int(($index + 0.5) * $step)}]]
+      set y [expr {$side eq "south" ? 0.2 : $die_height - 0.2}]
+      place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size {0.032 0.4}
+      incr index
+    }
+  } else {
+    set step [expr {($high - $low) / [llength $names]}]
+    set position [expr {$low + $step / 2}]
+    foreach name $names {
+      set y [on_track M4 $position]
+      place_pin -pin_name $name -layer M4 -location [list 0.2 $y] -pin_size {0.4 0.024}
+      set position [expr {$position + $step}]
+    }
   }
   puts [format "floorplan: %d pins on the %s edge from %.2f to %.2f um" [llength $names] $side $low $high]
 }
@@ -225,6 +276,20 @@ place_group [concat clk rst_n [ports issue_*] [ports reissue_*]] west $hub_botto
 set north_pins [concat pclk presetn [ports apb_*] tck trst_n [ports tap_*] test_mode scan_en [ports scan_*]]
 set north_pins [lmap name [lsort -unique $north_pins] {expr {$name in $lower_scan_pins ? [continue] : $name}}]
 place_group $north_pins north $margin [expr {$margin + $leg_width}]
+
+# Close the south and north margins below M7. Their pins rise on M7 over the
+# banks, and the global router otherwise ran the returns sideways along the
+# 2.2 um margin under B0 and B1, where the detailed router left them shorted
+# against the banks' supply pins (top-11).
+set margin_dbu [expr {round($margin * $dbu)}]
+set die_top [expr {round($die_height * $dbu)}]
+set leg_right [expr {round($notch_left * $dbu)}]
+foreach level {1 2 3 4 5 6} {
+  set layer [$tech findRoutingLayer $level]
+  odb::dbObstruction_create $block $layer 0 0 [expr {round($die_width * $dbu)}] $margin_dbu
+  odb::dbObstruction_create $block $layer 0 [expr {$die_top - $margin_dbu}] $leg_right $die_top
+}
+puts "floorplan: south and north margins closed on M1 to M6"
 
 # Fail on any pin left unplaced
 foreach bterm [$block getBTerms] {
