@@ -277,20 +277,6 @@ set north_pins [concat pclk presetn [ports apb_*] tck trst_n [ports tap_*] test_
 set north_pins [lmap name [lsort -unique $north_pins] {expr {$name in $lower_scan_pins ? [continue] : $name}}]
 place_group $north_pins north $margin [expr {$margin + $leg_width}]
 
-# Close the south and north margins below M7. Their pins rise on M7 over the
-# banks, and the global router otherwise ran the returns sideways along the
-# 2.2 um margin under B0 and B1, where the detailed router left them shorted
-# against the banks' supply pins (top-11).
-set margin_dbu [expr {round($margin * $dbu)}]
-set die_top [expr {round($die_height * $dbu)}]
-set leg_right [expr {round($notch_left * $dbu)}]
-foreach level {1 2 3 4 5 6} {
-  set layer [$tech findRoutingLayer $level]
-  odb::dbObstruction_create $block $layer 0 0 [expr {round($die_width * $dbu)}] $margin_dbu
-  odb::dbObstruction_create $block $layer 0 [expr {$die_top - $margin_dbu}] $leg_right $die_top
-}
-puts "floorplan: south and north margins closed on M1 to M6"
-
 # Fail on any pin left unplaced
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
