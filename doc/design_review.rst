@@ -55,10 +55,10 @@ First review of the plan
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
        feed point per bump, above the whole 2.4%.
      - high
-     - Each bump is fed as points along the M9 straps under its pad, which
-       removes about one point of drop. The checkerboard itself stays (see C4),
-       so the remaining margin rests on the M8 and M9 mesh, which the IR run
-       sizes.
+     - Each rail's bumps sit on a 50 um lattice of their own, VSS offset by
+       25 um in x and y, and each bump is fed at three points along every M9
+       strap of its rail under its pad. The M8 and M9 straps are 2 um wide
+       with 1 um gaps, and pad straps carry the current above M9.
      - Run: static IR drop at both levels on the BIST workload. The bank
        read 0.95% against its 0.8% (``signoff-bank-2``) and 0.37% with M5
        straps at 1.35 um over its macros (``signoff-bank-3``, an estimate on
@@ -67,7 +67,11 @@ First review of the plan
        and VSS with that buffer beside its leaf driver (``signoff-bank-7``
        to ``signoff-bank-9``, estimates). The routed top reads 7.45% on VDD
        and 5.71% on VSS against 1.6%, worst inside B6 (``signoff-top-11``,
-       estimate), so R3 is open at the top.
+       estimate) on a checkerboard of bumps. On its routes with scratch
+       grids, the per-rail lattices read 5.07%, the wider mesh 2.06% and pad
+       straps at 67% 1.61% on VDD and 1.73% on VSS (``ir-grid-d``,
+       estimates), so R3 is open at the top until a top is routed on the new
+       grid.
    * - R4
      - At power-up with ``tck`` stopped and ``trst_n`` low, TAP flops with a
        synchronous reset keep a random state. A BIST start bit at 1 takes the
@@ -196,10 +200,12 @@ Second review of the plan
      - Two 50 um rail lattices offset by 25 um in x and y put VDD and VSS
        bumps 35.4 um apart, below the 50 um bump pitch.
      - high
-     - One 50 um lattice with the rails alternating, each bump fed along the
-       M9 straps under its pad. The IR margin that this costs is carried under
-       R3.
-     - Run: static IR drop at both levels on the BIST workload
+     - Withdrawn. The layout issue and the plan give the 50 um pitch per
+       rail, and the checkerboard that stood in for it read 7.45% of drop
+       at the top (``signoff-top-11``). Each rail keeps its own lattice, and
+       the package must take VDD and VSS pads 35.4 um apart.
+     - Run: static IR drop at both levels on the BIST workload; bump
+       lattice in ``check_targets``
    * - C5
      - With a release synchronizer on ``trst_n`` the TAP stays in
        Test-Logic-Reset for two ``tck`` edges after release. A tester that

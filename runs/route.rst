@@ -542,3 +542,92 @@ Not run
 The ECO stage on the top was stopped before its route ended (above), so
 no routed top has been through it. The top's 57 router violations were not
 repaired by hand.
+
+Top supply grid and bumps (ir-bumps-11, ir-grid-a to ir-grid-d)
+===============================================================
+
+``signoff-top-11`` read 7.45% of static drop on VDD against the top's 1.6%.
+Its bumps were a VDD and VSS checkerboard on one 50 um lattice, so same-rail
+bumps stood 70.7 um apart, and its M8 and M9 straps were 1.6 um wide every
+10 um per rail. Both were changed, each judged by ``signoff run --only ir``
+on ``top-11``'s final database (its own ``--out``), with the supply grid of a
+scratch ``pdn`` stage copied into that database. These are estimates on the
+macros' typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bumps and feed points
+     - Grid above M6
+     - VDD
+     - VSS
+   * - ``signoff-top-11``
+     - checkerboard, 2 a bump
+     - M7 0.544 um at 5.4 um, M8 and M9 1.6 um at 10 um a rail
+     - 7.45%
+     - 5.71%
+   * - ``ir-bumps-11``, ``ir-grid-a``
+     - a lattice a rail, 1 a strap
+     - the same
+     - 5.07%
+     - 5.49%
+   * - ``ir-grid-b``
+     - a lattice a rail, 1 a strap
+     - M8 and M9 2 um with 1 um gaps
+     - 2.37%
+     - 2.38%
+   * - ``ir-grid-c``
+     - a lattice a rail, 1 a strap
+     - b, M7 at 2.7 um
+     - 2.05%
+     - 1.93%
+   * - ``ir-grid-b``, 3 points
+     - a lattice a rail, 3 a strap
+     - b
+     - 2.06%
+     - 2.18%
+   * - ``ir-grid-c``, 3 points
+     - a lattice a rail, 3 a strap
+     - c
+     - 1.79%
+     - 1.76%
+   * - ``ir-grid-d``, 3 points
+     - a lattice a rail, 3 a strap
+     - b, pad straps 6 um at 18 um
+     - 1.61%
+     - 1.73%
+
+The worst point is inside a bank in every run (B6 on VDD, B0 or B1 on VSS),
+where the banks draw about 4.2 W/mm2, and the hub's cells read 1 to 5 mV on
+grid b. M7 at 2.7 um was left out, since M7 is the top's only layer over a
+bank. The flow (419dd05) lays grid b with pad straps of 10 um at 25 um (80%,
+the pad layer's density limit), which has not been measured on a routed top;
+``flow/gds.sh`` adds the pad layer, which the platform's map leaves out, to
+the GDS stream.
+
+top-12 (stopped at global route)
+================================
+
+``top-12`` ran the top's flow in a scratch build folder with the south and
+north pins on M7, clear of the M7 straps (778 pins), the rows of every channel
+removed (1,425 rows, 2,850 taps), 43 leaf buffers of the tree moved to their
+sinks, and the test strap repaired at placement. Placement and the tree passed
+(tree: -20.1 ps setup, -10.3 ps hold, against -6.4 and +7.9 ps on
+``top-11``). Its global route stopped three times:
+
+- With the margins open and grid b, the first route read 2,106 overflows
+  (2,001 on ``top-11``): 193 in the south margin, 194 over B0 and B1 and
+  1,612 in single M7 columns over B4, one wire over the capacity of a strap
+  column along the bank. Setup read -192.0 ps before repair.
+- A clock balance step after the first route (delay buffers ahead of each
+  early leaf, aimed at the latest leaf) found the clk leaves from 616 to
+  770 ps and the banks' flops from 611 to 648 ps at SS on the global routes,
+  and added 1,386 buffers; the resizer then stopped on EST-0104 (inconsistent
+  parasitics) with incremental and with full rerouting. The step is not in the
+  flow.
+- With the margins closed below M7, the router still ran the returns
+  sideways next to their pins, over B0 and B1 where the capacity is zero:
+  11,655 overflows, 9,198 on M6. The closure was taken out again.
+
+No detailed route of the top was run on this flow.

@@ -695,3 +695,39 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``ir-bumps-11``
+     - rmu
+     - c425898, flow of 419dd05 (bumps.tcl)
+     - signoff run --only ir on top-11's final database with each rail's bumps on its own 50 um lattice: 5.07% VDD, 5.49% VSS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``ir-grid-a`` to ``ir-grid-d``
+     - rmu
+     - c425898
+     - signoff run --only ir on top-11's routes with scratch supply grids (a: top-11's grid, b: 2 um M8 and M9 straps, c: b with M7 at 2.7 um, d: b with pad straps at 67%), one or three feed points a strap: 5.07, 2.37, 2.05; with three points 2.06 (b), 1.79 (c), 1.61 and 1.73 on VSS (d), in percent on VDD
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``top-12``
+     - rmu
+     - c425898, trial flows ending in 419dd05
+     - clock tree (M7 south and north pins, empty channels, leaf buffers moved, new grid); global route stopped twice (EST-0104 after the scratch clock balance; 11,655 overflows with the margins closed)
+     - -20.1 (cts)
+     - -20.1
+     - -10.3 (cts)
+     - 2,106 (first route, margins open)
+     - 
+     - 
+     - 
+     - route.rst

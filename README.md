@@ -25,8 +25,14 @@ views are released in `views/rmu_bank/` for the top. The top is routed to
 GDS on those views (`top-11`, flow of 5ad239c) with 57 router violations
 left and without the ECO stage, and its whole sign-off run
 (`signoff-top-11`) passes 23 groups and fails on routing, DRC, LVS,
-slack, clocks, slew and IR drop, each a row of `signoff/pending`. The RTL is frozen at c2f2a73; c425898 changed
-it since, for the four-state check, with the reason in its commit.
+slack, clocks, slew and IR drop, each a row of `signoff/pending`. The
+top's flow has changed since (419dd05 and the next commit): each rail's bumps
+on a 50 um lattice of its own, a wider M8 and M9 mesh with pad straps, south
+and north pins on M7 and no cells in the channels. Scratch grids on `top-11`'s
+routes bring its IR drop from 7.45% to 1.61% (`runs/route.rst`), but no top
+has been routed on that flow yet (`top-12` stopped at global route). The RTL
+is frozen at c2f2a73; c425898 changed it since, for the four-state check, with
+the reason in its commit.
 
 ## Targets and results
 
@@ -62,7 +68,7 @@ register-file macros rest on their typical-only view and are estimates.
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
 | Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
 | Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-11` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 7.45% on VDD and 5.71% on VSS (open); summed at 1.25 times, 9.78% and 7.61% against 3% (open); estimates | `signoff-bank-9`, `signoff-top-11`, `check_targets` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 7.45% on VDD and 5.71% on VSS (open); summed at 1.25 times, 9.78% and 7.61% against 3% (open); on `top-11`'s routes with scratch grids, 1.61% on VDD and 1.73% on VSS (open); estimates | `signoff-bank-9`, `signoff-top-11`, `check_targets`, `ir-grid-d` |
 | Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-11` |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
@@ -135,8 +141,18 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 - The ECO stage has not completed on the top; on `top-11`'s routes its
   repair moved no setup path, so the top's setup misses need a change of
   tree or placement rather than sizing.
-- The top's static IR drop (7.45% on VDD in `signoff-top-11`) is far over
-  its 1.6%, with the worst point inside a bank.
+- The top's static IR drop (7.45% on VDD in `signoff-top-11`) is over its
+  1.6%, with the worst point inside a bank. The flow's new grid and bumps
+  are measured only on scratch grids over `top-11`'s routes (1.61% on VDD and
+  1.73% on VSS with pad straps at 67%; the flow lays them at 80%).
+- The top has not been routed on the flow of 419dd05: `top-12` stopped at
+  global route, where a scratch clock balance step (delay buffers ahead of
+  early leaves on the global routes) hit EST-0104 in the resizer, and closed
+  margins raised the overflows to 11,655 (`runs/route.rst`). The top's clk
+  leaves spread from 616 to 770 ps at SS on its global routes.
+- The project's bump check now reads each rail's lattice. The requirements'
+  50 um bump pitch is taken per rail, as the plan and the layout issue give
+  it, so VDD and VSS pads stand 35.4 um apart on the diagonal.
 - Both levels' clock trees are over the project's skew budget, and the
   top's insertion budget of 300 ps cannot hold as written (see
   `signoff/pending`).
