@@ -10,11 +10,6 @@ set_case_analysis 1 [get_ports test_mode]
 # Hold scan enable low for the capture pulses
 set_case_analysis 0 [get_ports scan_en]
 
-# The tester sets rst_n and presetn with the other primary inputs, once a
-# tester cycle at the 10 ns shift period, and holds them through the launch
-# and capture pulses, so a reset from a pin has that period to settle
-set reset_budget 10000
-
 source [file join $constraints_dir boundary.sdc]
 source [file join $constraints_dir tap_crossings.sdc]
 source [file join $constraints_dir apb_crossings.sdc]
