@@ -606,8 +606,8 @@ the pad layer's density limit), which has not been measured on a routed top;
 ``flow/gds.sh`` adds the pad layer, which the platform's map leaves out, to
 the GDS stream.
 
-top-12 (stopped at global route)
-================================
+top-12 (global route)
+===================
 
 ``top-12`` ran the top's flow in a scratch build folder with the south and
 north pins on M7, clear of the M7 straps (778 pins), the rows of every channel
@@ -630,4 +630,31 @@ sinks, and the test strap repaired at placement. Placement and the tree passed
   sideways next to their pins, over B0 and B1 where the capacity is zero:
   11,655 overflows, 9,198 on M6. The closure was taken out again.
 
-No detailed route of the top was run on this flow.
+With those two steps out, the flow of 11b2f6a reached the end of global
+route and repair in 1,445 s on 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflows, first route
+     - Setup before repair (ps)
+     - WNS after repair (ps)
+     - TNS after repair (ps)
+     - Hold WNS (ps)
+   * - ``top-11``
+     - 2,001
+     - -188.8
+     - -84.8
+     - -1,561.8
+     - -8.1
+   * - ``top-12``
+     - 2,106
+     - -192.0
+     - -67.6
+     - -938.0
+     - -15.6
+
+The overflows left lie in single M7 strap columns over B4 (1,070 in the
+report) and beside the M7 pins under B0 and B1 (344). No detailed route of
+the top was run on this flow.

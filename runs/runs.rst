@@ -722,11 +722,11 @@ register-file macros rest on their typical-only view and are estimates.
    * - ``top-12``
      - rmu
      - c425898, trial flows ending in 419dd05
-     - clock tree (M7 south and north pins, empty channels, leaf buffers moved, new grid); global route stopped twice (EST-0104 after the scratch clock balance; 11,655 overflows with the margins closed)
-     - -20.1 (cts)
-     - -20.1
-     - -10.3 (cts)
-     - 2,106 (first route, margins open)
+     - global route and repair on the flow of 11b2f6a (M7 south and north pins, empty channels, leaf buffers moved, new grid); earlier trials stopped on EST-0104 after a scratch clock balance and read 11,655 overflows with the margins closed
+     - -67.6
+     - -938.0
+     - -15.6
+     - 2,106
      - 
      - 
      - 

@@ -30,7 +30,8 @@ top's flow has changed since (419dd05 and the next commit): each rail's bumps
 on a 50 um lattice of its own, a wider M8 and M9 mesh with pad straps, south
 and north pins on M7 and no cells in the channels. Scratch grids on `top-11`'s
 routes bring its IR drop from 7.45% to 1.61% (`runs/route.rst`), but no top
-has been routed on that flow yet (`top-12` stopped at global route). The RTL
+has been routed on that flow yet: `top-12` ends at global route with 2,106
+overflows and -67.6 ps of setup after repair (`top-11`: 2,001 and -84.8 ps). The RTL
 is frozen at c2f2a73; c425898 changed it since, for the four-state check, with
 the reason in its commit.
 
@@ -145,8 +146,8 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   1.6%, with the worst point inside a bank. The flow's new grid and bumps
   are measured only on scratch grids over `top-11`'s routes (1.61% on VDD and
   1.73% on VSS with pad straps at 67%; the flow lays them at 80%).
-- The top has not been routed on the flow of 419dd05: `top-12` stopped at
-  global route, where a scratch clock balance step (delay buffers ahead of
+- The top has not been routed on the new flow: `top-12` ends at global
+  route (2,106 overflows, -67.6 ps, hold -15.6 ps), and in its trials a scratch clock balance step (delay buffers ahead of
   early leaves on the global routes) hit EST-0104 in the resizer, and closed
   margins raised the overflows to 11,655 (`runs/route.rst`). The top's clk
   leaves spread from 616 to 770 ps at SS on its global routes.
