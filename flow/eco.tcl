@@ -10,6 +10,15 @@ read_sdc $::env(SDC)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 file mkdir $build_dir/reports
 
+# Free the test strap at the top, as placement does for its repair, so that
+# the ECO also sees the reset pins' paths through the synchronizers' bypass,
+# which only test mode opens: rst_n reached the counters 209 ps over its
+# 943 ps bound in shift and capture (signoff-top-11), through cells that
+# the flow, timing with the strap held off, never sized
+if {[$block getName] eq "rmu"} {
+  unset_case_analysis [get_ports test_mode]
+}
+
 # Extract the routed wires and time both corners on them
 proc extract_and_time {label} {
   global build_dir platform_dir corners corner_names
@@ -72,7 +81,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal
+# At the top the resizer fails to rebuild buffer trees from the ECO's global
+# routes: on top-11's routes it warned RSZ-0075 on every try and inserted
+# nothing, and without repair_design ahead it stopped on RSZ-0074. There it
+# only sizes, swaps Vt and pins, and clones, which gave the same 65 resized
+# cells, and took rst_n's counter paths from -147.7 to +5.5 ps
+set buffering [expr {[$block getName] eq "rmu" ? {-skip_buffering} : {}}]
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -skip_buffer_removal {*}$buffering
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
