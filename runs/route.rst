@@ -658,3 +658,97 @@ route and repair in 1,445 s on 12 threads:
 The overflows left lie in single M7 strap columns over B4 (1,070 in the
 report) and beside the M7 pins under B0 and B1 (344). No detailed route of
 the top was run on this flow.
+
+top-12 (detailed route, GDS and a partial sign-off)
+===================================================
+
+``top-12``'s global route (above) was carried on in the top's own build
+folder: its stage databases were moved there and their stamps rewritten,
+since stamps name the folder; the bank's stamps were rewritten too, after
+419dd05 and 79516f3 changed ``cts.tcl``, ``place.tcl``, ``gds.sh`` and
+``eco.tcl`` only for the top. The bank's placement was redone once by that
+step, and its 5,327 scan links matched ``bank-8``'s routed chains one for
+one (the stitch follows placement), so ``bank-8``'s databases stand. A bank ECO that the new ``eco.tcl`` set off
+the same way was stopped before it wrote anything but its log and its first
+SPEF, so the bank's ECO log in the build folder is not ``bank-8``'s.
+
+Detailed routing (12 threads, 20 rounds at most) took 5,833 s, against
+6,559 s on ``top-11``: 14,037 violations after the first pass, then 2,762,
+1,212, 186, 125, and 87 by round 9, ending at 55 (peak memory 38.3 GB).
+Every one of the 53 markers in the router's last report lies at the south
+edge of B0 and B1: ``ret0_data`` and ``ret1_data`` wires (and
+``ret1_credit[6]``) that turn from the channel east of B0 (x = 115 to
+116 um) and east of B1 (x = 239 um) into the bank at y = 6.8 to 7.3 um on
+M2 to M6, against the bank's blockage and its VDD and VSS straps. The shorts
+at B5's west edge that ``top-11`` left are gone with the channels' rows,
+and the band along the top of B4 and B5 (y = 214 um), where round 5 still
+had 30 markers, routed clean. Finish and GDS without the ECO
+(``make final-top ECO_LEVELS=rmu_bank``) took 40 s and 60 s.
+
+In the global route, 523 nets have M7 guides over B4 and 271 over B5:
+the reissue bus's leg (``u_reissue_output.leg``, 193 nets) crosses only
+B4, which is where the 1,070 vertical overflows of the first route lay.
+
+``signoff-top-12`` ran on that database (``-D stage=noeco12``, 4 jobs)
+beside the ECO, and was stopped after 2,138 s, when memory fell to 2 GB
+during the ECO's detailed route; routing, DRC, clocks and the mutants did
+not report. Its lines (runs/reports/rmu_signoff_top_12.txt):
+
+- lvs: 2 shorts, VSS to ``ret0_data[202]``, ``ret0_data[215]`` and
+  ``ret1_credit[6]``, and VDD to ``ret0_data[208]``, ``ret0_data[250]``
+  and ``ret1_data[216]``: the router's markers above.
+- ir: 1.648% on VDD (11.5 mV inside g_bank[6]) and 1.785% on VSS
+  (12.5 mV inside g_bank[1]) against 1.6%, on the flow's grid with pad
+  straps of 10 um at 25 um; ``top-11`` read 7.45% and 5.71%. The scratch
+  grid d (pad straps of 6 um at 18 um) read 1.613% and 1.730% on
+  ``top-11``'s routes. Estimates on the macros' typical view.
+- slack: func SS setup -99.5 ps (``u_return0.trunk_data[67]`` into
+  g_bank[4]'s ``ret0_data[67]``, 146 endpoints), output -49.5 ps
+  (``ret1_credit[7]``), hold -18.2 ps (SS), -14.1 ps (FF); shift and
+  capture SS setup -176.8 ps (``rst_n`` into ``u_counters.bank_count``),
+  shift FF hold -36.8 ps (``u_apb.request`` into the counters' request
+  synchronizer).
+- electrical: 184 pins over the 320 ps slew limit at SS (worst
+  ``_16346_/C``, 413 ps), 5 at TT and 2 at FF.
+- placement, bench, coverage, power, grid, rtl, crossings, parasitics,
+  corners, gatesim, macros, equiv, design, structure: pass.
+
+On the same database, the shift simulation passes through all 36 chains
+(344 s) and the four-state reset check passes (14 outputs). Flat timing
+(``flat-final-12``, ``make flat-sta`` with the top's netlist and SPEF of
+that database and ``bank-8``'s):
+
+.. list-table:: Flat timing of top-12 (before its ECO) with bank-8
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``func``, SS
+     - -141.1 (TNS -11,488.3)
+     - -18.2
+   * - ``shift``, SS
+     - -176.8
+     - -18.2
+   * - ``capture``, SS
+     - -176.8
+     - -18.2
+   * - ``mbist``, SS
+     - -141.1
+     - -18.2
+   * - ``func``, FF
+     - +111.9
+     - -14.1
+   * - ``shift``, FF
+     - +241.9
+     - -36.8
+   * - ``capture``, FF
+     - +111.9
+     - -14.1
+   * - ``mbist``, FF
+     - +111.9
+     - -14.1
+
+Flat timing reads the return trunk into the banks' input stage
+(``u_return0.trunk_data[67]`` into g_bank[4]'s ``u_input.stage_data[67]``)
+at -141.1 ps, where sign-off, on the bank's timing view, reads -99.5 ps.

@@ -722,11 +722,35 @@ register-file macros rest on their typical-only view and are estimates.
    * - ``top-12``
      - rmu
      - c425898, trial flows ending in 419dd05
-     - global route and repair on the flow of 11b2f6a (M7 south and north pins, empty channels, leaf buffers moved, new grid); earlier trials stopped on EST-0104 after a scratch clock balance and read 11,655 overflows with the margins closed
+     - global route and repair on the flow of 11b2f6a (M7 south and north pins, empty channels, leaf buffers moved, new grid); earlier trials stopped on EST-0104 after a scratch clock balance and read 11,655 overflows with the margins closed; then detailed route (55 violations, 5,833 s), finish and GDS without the ECO (flow of 79516f3, equal to 11b2f6a up to the ECO)
      - -67.6
      - -938.0
      - -15.6
      - 2,106
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-12``
+     - rmu
+     - c425898, flow of 79516f3
+     - sign-off on top-12's final database without the ECO (stage noeco12), stopped at 2,138 s to free memory: routing, drc, clocks and mutants not reported; IR 1.648% VDD, 1.785% VSS; 2 LVS shorts
+     - -99.5
+     - 
+     - -18.2
+     - 
+     - not run
+     - 
+     - 
+     - route.rst
+   * - ``flat-final-12``
+     - both
+     - c425898
+     - flat timing, top-12's final netlist and SPEF before its ECO with bank-8's, every mode at SS and FF
+     - -176.8 (shift, SS)
+     - 
+     - -36.8 (shift, FF)
+     - 
      - 
      - 
      - 
