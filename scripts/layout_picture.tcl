@@ -3,5 +3,12 @@
 
 read_db $::env(ODB)
 
+# Hide the supply layers above M7, whose straps and pad straps would cover
+# the top's whole outline, so that the banks and the signal routes show
+set hidden {}
+foreach layer {V7 M8 V8 M9 V9 Pad} {
+  append hidden "gui::set_display_controls {Layers/$layer} visible false; "
+}
+
 # Draw from the GUI once it has the database
-gui::show "save_image -width $::env(WIDTH) $::env(PNG)" false
+gui::show "${hidden}save_image -width $::env(WIDTH) $::env(PNG)" false
