@@ -48,8 +48,11 @@ First review of the plan
        after one repair round and was stopped for the final bank's views.
        ``top-11`` (the released views of ``bank-8``) routed from 2,001
        overflows to 57 violations in 20 rounds; they stand at B5's west pin
-       edge and the south edge of B0 and B1, and stay open
-       (``signoff-top-11``).
+       edge and the south edge of B0 and B1 (``signoff-top-11``). With
+       the south and north pins on M7 and no cells in the channels,
+       ``top-12`` routed from 2,106 overflows to 55 violations, and to 74
+       after its ECO, all at the south edge of B0 and B1; R2 stays open
+       (``signoff-top-12-eco``).
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
@@ -70,8 +73,13 @@ First review of the plan
        estimate) on a checkerboard of bumps. On its routes with scratch
        grids, the per-rail lattices read 5.07%, the wider mesh 2.06% and pad
        straps at 67% 1.61% on VDD and 1.73% on VSS (``ir-grid-d``,
-       estimates), so R3 is open at the top until a top is routed on the new
-       grid.
+       estimates). Routed on the flow's grid (pad straps of 10 um at 25
+       um), the top reads 1.648% on VDD and 1.785% on VSS
+       (``signoff-top-12-eco``, estimates), still over 1.6%, and the same
+       run fails ``top_supply_layer``: the specification's limits keep the
+       top's supply at M9 and below, so the pad straps must go and the
+       margin has to come from M7 to M9 (the scratch grid with 2.7 um M7
+       straps read 1.79%, ``ir-grid-c``). R3 stays open at the top.
    * - R4
      - At power-up with ``tck`` stopped and ``trst_n`` low, TAP flops with a
        synchronous reset keep a random state. A BIST start bit at 1 takes the
@@ -140,7 +148,9 @@ First review of the plan
      - Run: early sign-off in all four modes at both levels, then
        ``signoff-bank-2`` to ``signoff-bank-9`` in all four modes at SS, TT
        and FF, ``signoff-top-cts-6`` in all four modes on the top after
-       its tree, and ``signoff-top-11`` in all four modes on the routed top
+       its tree, ``signoff-top-11`` in all four modes on the routed top,
+       and ``signoff-top-12-eco`` in all four modes on the routed top after
+       its ECO
    * - R12
      - The locked cell ceilings are twice the plan. A bank far over its plan
        still passes them, yet no longer fits its slot at 54% utilization.
@@ -154,7 +164,8 @@ First review of the plan
        memories' own clock buffers (``signoff-bank-4``), and 59.2% with the
        fanout limit's buffers and the ECO's (``signoff-bank-7``, and
        ``bank-8`` rebuilt), within the 60% of ``check_targets``; the routed
-       top's cells fill 9.8% of the L free of banks (``top-11``)
+       top's cells fill 9.8% of the L free of banks (``top-11``) and 10.0%
+       after the ECO (``top-12``)
 
 Second review of the plan
 =========================

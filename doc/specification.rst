@@ -843,8 +843,11 @@ on this workload, so the top's share is tight. A checkerboard of the two rails
 on one lattice read 7.45% at the top (``signoff-top-11``) and the per-rail
 lattices 5.07% on the same grid. On ``top-11``'s routes with scratch grids, the
 2 um M8 and M9 straps read 2.06% with three feed points a strap, and pad straps
-at 67% density 1.61% on VDD and 1.73% on VSS (``ir-grid-d``). The pad straps at
-80% that the flow now lays have not been measured on a routed top. These figures
+at 67% density 1.61% on VDD and 1.73% on VSS (``ir-grid-d``). The flow's pad
+straps of 10 um at 25 um (80%) read 1.648% on VDD and 1.785% on VSS on the
+routed top (``signoff-top-12-eco``), still over the top's 1.6%, and the
+specification's limits allow no supply above M9 (``top_supply_layer``), so
+the pad straps are not part of an acceptable grid. These figures
 are estimates on the macros' typical view.
 
 Budgets

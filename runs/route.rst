@@ -752,3 +752,104 @@ that database and ``bank-8``'s):
 Flat timing reads the return trunk into the banks' input stage
 (``u_return0.trunk_data[67]`` into g_bank[4]'s ``u_input.stage_data[67]``)
 at -141.1 ps, where sign-off, on the bank's timing view, reads -99.5 ps.
+
+top-12 after the ECO (signoff-top-12-eco)
+=========================================
+
+The ECO stage of 79516f3 then ran on ``top-12``'s routed database
+(``make final-top``, 6,347 s on 12 threads). It frees ``test_mode`` at the
+top, so that its repair times ``rst_n``'s paths through the synchronizers'
+bypass, and resizes without rebuffering there. On its own extraction it
+read -176.8 ps setup (the ``rst_n`` paths; TNS -33,050.4 ps), -18.2 ps
+hold and 184 slew pins. It buffered 114 nets for slew (80 buffers),
+resized 227 cells and swapped pins on 10, inserted 172 hold buffers, and
+routed the level again on the new guides (782 nets changed): 14,361
+violations after the first pass, 146 by round 3, 66 for rounds 11 to 15,
+and 74 at round 20, all 71 markers of its last report again at the south
+edge of B0 and B1 (y below 12 um). On its second extraction: setup
+-114.5 ps (TNS -1,812.6 ps), hold +6.7 ps, 23 slew pins. The repair's
+own estimate had been -47.4 ps at ``ret0_credit[5]``; the new routes of
+the return trunk to B4 came out longer.
+
+``signoff-top-12-eco`` is the whole sign-off run on that final database
+(8 jobs; runs/reports/rmu_signoff_top_12_eco.txt):
+
+- slack: func SS setup -114.5 ps (``u_return1.trunk_data[162]`` into
+  g_bank[4]'s ``ret1_data[162]``, 58 endpoints), output -46.0 ps
+  (``ret0_credit[5]``); shift SS -42.1 ps (``rst_n`` into the counters,
+  46 endpoints; -176.8 ps before the ECO); hold passes in func, capture
+  and mbist at every corner and misses only in shift: -2.6 ps (SS),
+  -16.7 ps (TT) and -38.3 ps (FF), the APB request and acknowledge into
+  their synchronizers, which shift times with ``clk`` and ``pclk`` in
+  phase while the flow's SDC holds them asynchronous.
+- electrical: 23 pins over the 320 ps slew limit at SS (worst
+  ``place7689/A``, 510 ps), 9 at TT, 3 at FF (184, 5 and 2 before).
+- lvs: 1 short, VDD to VSS through ``ret0_data[202]`` and
+  ``ret0_data[208]``, the router's markers at B0's south edge.
+- ir: 1.648% on VDD and 1.785% on VSS, as before the ECO (estimates).
+- routing: 13 shorts in its trace (returns to VDD and VSS on M6 and V6 at
+  B0's south edge, x = 102 to 116 um, y = 6.8 to 7.4 um) and 88 lines of
+  rule markers there (49 shorts on M6, spacing on M6 and M7, cut spacing on
+  V6). It also fails ``top_supply_layer``: the specification's limits put
+  the top's supply no higher than M9, and the flow's pad straps (VDD and
+  VSS on the pad layer, added in 419dd05) lie above it. The IR figures
+  above rest on those straps; without them the scratch grids read 2.06%
+  (``ir-grid-b`` with three feed points a strap) and 1.79% (``ir-grid-c``,
+  M7 straps of 2.7 um), so the grid has to gain its margin below M9.
+- clocks: clk port skew 71.4 ps at SS against 47.15 ps (16 of 940 port
+  registers, ``u_return1.bank_valid[3]`` latest at 666.9 ps against a mean
+  of 595.5 ps), 82.4 ps at TT and 88.8 ps at FF; clock slew at TT 185.0 ps
+  against 60 ps on 7 pins at ``u_return1.bank_valid[3]``.
+- drc: ``M6.AUX.3`` (16), ``M6.S.2``, ``M7.S.1`` and ``V6.S.1-2-3`` (2
+  each) at B0's south edge, where the router left its markers, and
+  2,304,607 markers of ``V9.W.1`` (exact width of a V9): the vias between
+  M9 and the pad straps, which the grid must lose anyway; the deck ran on
+  334 of the die's 1,666 windows, as the tool chose.
+
+check_targets on the final top (every group but the summed IR drop, which
+reads the sign-off report): cells fill 10.0% of the L free of banks
+(66.9% of the L with the banks), channels 9.70 um, SLVT 15.3%, hold
+buffers 4.90% of cell area, chains 861/861/860/860 with two lockup
+latches, 45 VDD and 34 VSS bumps filling their lattices. The clocks miss
+the project's tree budgets: ``clk`` 546.2 to 666.9 ps at SS (skew
+120.7 ps), ``pclk`` 572.3 to 665.5 ps (93.1 ps), ``tck`` 279.5 to
+402.2 ps (122.8 ps). The shift simulation through all 36 chains (263 s)
+and the four-state reset check (14 outputs) pass on the final netlist.
+
+Flat timing (``flat-final-12e``, final netlists and SPEFs of ``top-12``
+and ``bank-8``; runs/reports/flat_final_12e.txt):
+
+.. list-table:: Flat timing of top-12 after its ECO with bank-8
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``func``, SS
+     - -155.2 (TNS -9,245.8)
+     - +18.8
+   * - ``shift``, SS
+     - -42.1
+     - -2.6
+   * - ``capture``, SS
+     - -155.2
+     - +18.8
+   * - ``mbist``, SS
+     - -155.2
+     - +18.8
+   * - ``func``, FF
+     - +101.4
+     - +3.7
+   * - ``shift``, FF
+     - +292.9
+     - -38.3
+   * - ``capture``, FF
+     - +101.4
+     - +3.7
+   * - ``mbist``, FF
+     - +101.4
+     - +3.7
+
+Hold now passes flat in every mode but shift. The setup misses are the
+return trunks into the far banks' input stage, which the bank's view
+reads 40 ps more kindly than the flat netlist.

@@ -755,3 +755,39 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``top-12`` ECO
+     - rmu
+     - c425898, flow of 79516f3
+     - ECO on top-12's routes (test_mode free at the top, no rebuffering): 80 slew buffers, 227 resized, 172 hold buffers, full second detailed route (74 violations), finish and GDS
+     - -114.5 (ECO extraction)
+     - -1,812.6
+     - +6.7
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-12-eco``
+     - rmu
+     - c425898, flow of 79516f3
+     - sign-off, all checks, recorded, on top-12's final database after its ECO
+     - -114.5
+     - 
+     - -38.3 (shift, FF)
+     - 
+     - fail (V9.W.1 at the pad straps; M6, M7, V6 at B0's south edge)
+     - 
+     - 
+     - route.rst
+   * - ``flat-final-12e``
+     - both
+     - c425898
+     - flat timing, final netlists and SPEFs of top-12 after its ECO and bank-8, every mode at SS and FF
+     - -155.2 (func, SS)
+     - -9,245.8
+     - -38.3 (shift, FF)
+     - 
+     - 
+     - 
+     - 
+     - route.rst

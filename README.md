@@ -22,23 +22,22 @@ ECO stage on its routed database, and is signed off at its level: rebuilt
 from a clean build folder (`bank-8`, flow of 3a64ba3), its whole sign-off
 run (`signoff-bank-9`) reads SIGNOFF PASS (`runs/signoff.rst`), and its
 views are released in `views/rmu_bank/` for the top. The top is routed to
-GDS on those views (`top-11`, flow of 5ad239c) with 57 router violations
-left and without the ECO stage, and its whole sign-off run
-(`signoff-top-11`) passes 23 groups and fails on routing, DRC, LVS,
-slack, clocks, slew and IR drop, each a row of `signoff/pending`. The
-top's flow has changed since (419dd05 and the next commit): each rail's bumps
-on a 50 um lattice of its own, a wider M8 and M9 mesh with pad straps, south
-and north pins on M7 and no cells in the channels. Scratch grids on `top-11`'s
-routes bring its IR drop from 7.45% to 1.61% (`runs/route.rst`), but no top
-has been routed on that flow yet: `top-12` ends at global route with 2,106
-overflows and -67.6 ps of setup after repair (`top-11`: 2,001 and -84.8 ps). The RTL
+GDS on those views with its ECO stage (`top-12`, flow of 79516f3): each
+rail's bumps on a 50 um lattice of its own, a 2 um M8 and M9 mesh with pad
+straps, south and north pins on M7 and no cells in the channels. Its whole
+sign-off run (`signoff-top-12-eco`) fails on routing, DRC, LVS, slack,
+clocks, slew and IR drop, each a row of `signoff/pending`: 74 router
+violations, all at the south edge of B0 and B1, one LVS short there, setup
+-114.5 ps on the return trunks, IR drop 1.648% on VDD and 1.785% on VSS
+against 1.6% (`top-11` read 7.45%) with pad straps that the limits' top
+supply layer (M9) does not allow. The RTL
 is frozen at c2f2a73; c425898 changed it since, for the four-state check, with
 the reason in its commit.
 
 ## Targets and results
 
 Figures of `signoff-bank-8` and `signoff-bank-9` (the same bank, rebuilt) come from the flow of 3a64ba3 and the RTL of
-c425898; figures of `top-11`, `signoff-top-11` and `flat-final-11` from the flow of 5ad239c and the same RTL (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
+c425898; figures of `top-12`, `signoff-top-12-eco` and `flat-final-12e` from the flow of 79516f3 and the same RTL (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -49,28 +48,28 @@ register-file macros rest on their typical-only view and are estimates.
 | Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-8` |
 | Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-8` |
 | Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8` |
-| Top setup and hold, every mode, SS and FF, extracted | 0 ps | func SS setup -70.2 ps (bank reissue data into the top's reissue registers) and output -76.7 ps (`ret0_credit[5]`); shift and capture SS -209.2 ps (`rst_n` into the counters); hold -2.1 ps (SS), -3.2 ps (FF), -24.3 ps (shift SS); no ECO (open) | `signoff-top-11` |
-| Flat timing, both levels' final netlists and SPEFs | 0 ps | func SS setup -77.8 ps, hold -2.1 ps; shift SS -209.2 ps and -24.3 ps; FF setup passes, hold -2.0 ps (open) | `flat-final-11` |
+| Top setup and hold, every mode, SS and FF, extracted | 0 ps | func SS setup -114.5 ps (return trunk into B4) and output -46.0 ps (`ret0_credit[5]`); shift SS -42.1 ps (`rst_n` into the counters); hold passes in func, capture and mbist, and misses in shift by 2.6 ps (SS), 16.7 ps (TT) and 38.3 ps (FF) (open) | `signoff-top-12-eco` |
+| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -155.2 ps (func, capture, mbist) and -42.1 ps (shift); hold passes except in shift (-2.6 ps SS, -38.3 ps FF); FF setup passes (open) | `flat-final-12e` |
 | Bank flops against the top's registers, clock arrival | balanced | -19 to +7 ps of the top's 673 ps mean | `cts-top-11` |
 | Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps; the write gate's branch arrives about 20 ps early | `check_targets` and `clock_spread.tcl` on `bank-8` |
-| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 118.6 ps and 638.8 ps, pclk 97.4 ps and 691.3 ps, tck 123.9 ps and 400.7 ps (open) | `check_targets` on `top-11` |
+| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 120.7 ps and 666.9 ps, pclk 93.1 ps and 665.5 ps, tck 122.8 ps and 402.2 ps (open) | `check_targets` on `top-12` |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-8` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 13,980 synthesized | `synth-top`, RTL of c2f2a73 |
 | Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on the final bank of `signoff-bank-8` |
-| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-11` |
-| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-11` |
-| SLVT share of cells | at most 35% | bank 6.1%, top 15.7% | `check_targets` on `signoff-bank-8`'s bank and on `top-11` |
-| Hold buffers | under 10% of cell area | bank 6.28%, top 5.10% | `check_targets` on `signoff-bank-8`'s bank and on `top-11` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-8` and `top-11` |
+| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 10.0% of the part free of banks | `check_targets` on `top-12` |
+| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-12` |
+| SLVT share of cells | at most 35% | bank 6.1%, top 15.3% | `check_targets` on `signoff-bank-8`'s bank and on `top-12` |
+| Hold buffers | under 10% of cell area | bank 6.28%, top 4.90% | `check_targets` on `signoff-bank-8`'s bank and on `top-12` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-8` and `top-12` |
 | Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-9` |
-| Top routing, LVS, equivalence, RTL match | clean | 57 router violations, 10 shorts in sign-off's routing check, 1 LVS short (open); equiv and rtl pass | `signoff-top-11` |
-| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-9`, `signoff-top-11` |
+| Top routing, LVS, equivalence, RTL match | clean | 74 router violations at the south edge of B0 and B1, 13 shorts and 88 rule markers in sign-off's routing check, pad straps above the limits' top supply layer M9, 1 LVS short (open); equiv and rtl pass | `signoff-top-12-eco` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-9`, `signoff-top-12-eco` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `rtl-skid-mut`, `signoff-bank-3` |
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
 | Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
-| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-11` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 7.45% on VDD and 5.71% on VSS (open); summed at 1.25 times, 9.78% and 7.61% against 3% (open); on `top-11`'s routes with scratch grids, 1.61% on VDD and 1.73% on VSS (open); estimates | `signoff-bank-9`, `signoff-top-11`, `check_targets`, `ir-grid-d` |
-| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-11` |
+| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-12-eco` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.648% on VDD and 1.785% on VSS (open); summed at 1.25 times, 2.54% and 2.71% against 3%, on a grid whose pad straps the limits do not allow (open); estimates | `signoff-bank-9`, `signoff-top-12-eco`, `check_targets` |
+| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-12` |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -136,22 +135,30 @@ log says so.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top's detailed route ends at its 20th round with 57 violations, at
-  B5's west pin edge and on M6 at the south edge of B0 and B1
-  (`runs/route.rst`).
-- The ECO stage has not completed on the top; on `top-11`'s routes its
-  repair moved no setup path, so the top's setup misses need a change of
-  tree or placement rather than sizing.
-- The top's static IR drop (7.45% on VDD in `signoff-top-11`) is over its
-  1.6%, with the worst point inside a bank. The flow's new grid and bumps
-  are measured only on scratch grids over `top-11`'s routes (1.61% on VDD and
-  1.73% on VSS with pad straps at 67%; the flow lays them at 80%).
-- The top has not been routed on the new flow: `top-12` ends at global
-  route (2,106 overflows, -67.6 ps, hold -15.6 ps), and in its trials a scratch clock balance step (delay buffers ahead of
-  early leaves on the global routes) hit EST-0104 in the resizer, and closed
-  margins raised the overflows to 11,655 (`runs/route.rst`). The top's clk
-  leaves spread from 616 to 770 ps at SS on its global routes.
-- The project's bump check now reads each rail's lattice. The requirements'
+- The top's detailed route ends at its 20th round with 55 violations
+  (`top-12`), and with 74 after the ECO's second route, all at the south
+  edge of B0 and B1, where returns from the south pins turn in from the
+  channels east of B0 and B1 on M2 to M6 (`runs/route.rst`). The pins'
+  order along the edge, or a route for those nets that stays in the
+  channel, is the next change; the shorts have not been repaired by hand.
+- Global route of the top still overflows (2,106 on the first route of
+  `top-12`): the reissue bus's leg (193 nets) crosses only B4 on M7, which
+  carries 523 nets over B4 against 271 over B5.
+- The top's ECO repaired the `rst_n` test-mode paths (-176.8 to -42.1 ps)
+  and the functional hold, but its second route lengthened the return
+  trunks into B4 (-114.5 ps) and left 23 slew pins. Shift-mode hold between
+  `clk` and `pclk` (-38.3 ps at FF) is not seen by the flow's SDC, which
+  holds the two asynchronous.
+- The top's static IR drop (1.648% on VDD, 1.785% on VSS) is just over its
+  1.6%, worst inside B6 and B1, and rests on pad straps above M9, which the
+  specification's limits do not allow (`top_supply_layer` fails in
+  `signoff-top-12-eco`). The grid must drop them and gain its margin on M7
+  to M9: on `top-11`'s routes, 2 um M8 and M9 straps read 2.06% and 2.7 um
+  M7 straps with them 1.79% (scratch grids).
+- The top's clk leaves spread from 546 to 667 ps at SS; a scratch clock
+  balance step on the global routes hit EST-0104 in the resizer and is not
+  in the flow.
+- The project's bump check reads each rail's lattice. The requirements'
   50 um bump pitch is taken per rail, as the plan and the layout issue give
   it, so VDD and VSS pads stand 35.4 um apart on the diagonal.
 - Both levels' clock trees are over the project's skew budget, and the
@@ -159,4 +166,5 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   `signoff/pending`).
 - `make signoff` has not been run from a clean checkout to the end; both
   levels were rebuilt from an empty build folder stage by stage (`bank-8`,
-  `top-11`), with the top's ECO left out.
+  `top-11`, and `top-12`, built from synthesis in a scratch folder and
+  moved into the build folder after global route).
