@@ -413,8 +413,8 @@ x = 242.1 um and y = 138.8 um, so the L covers about 114,500 um2 of the
      - Ports
      - Pins
    * - South
-     - ``ret0_*`` and ``ret1_*`` under B0 and B1, rising on M7 to the hub;
-       the credits of B2 and B3 and the chains of B0 to B3
+     - ``ret0_*`` and ``ret1_*`` under B0 and B1 and the channel east of
+       each, rising on M7 to the hub; the credits of B2 and B3 and the chains of B0 to B3
        (``scan_in[19:4]``, ``scan_out[19:4]``) under their own banks
      - 648
    * - West
@@ -429,14 +429,22 @@ The chains of the lower row enter under their banks because from the north
 edge the run to B3 took 370 ps more than the core clock allows in every mode
 in which the chains' ports are timed. The south pins of each bank stand in the
 order of the bank pins that their nets reach through the hub (the same return
-bit, the bank's credit, its chain), each on the free M7 track nearest that pin
-past the pin before it, so that the nets rise over the bank without
+bit, the bank's credit, its chain), so that the nets rise over the bank without
 crossing. The pins take only the 0.57 um gcell columns of the global router
 that the M7 strap pairs leave clear, three tracks at most in each, since the
 router gives M7 three wires in such a column over a bank and none in a
-column that a strap reaches into. In name order the routers turned them over the
+column that a strap reaches into. Under B2 and B3 each of the 10 pins stands
+on the free track nearest its bank pin. The 314 pins of each return port
+spread evenly, in that order, over the free tracks under the bank and the
+channel east of it, up to the next bank's halo (314 of 386 tracks for B0, of 381 for B1), so
+that every column keeps M7 in hand over the bank and the pins of the east
+end rise in the channel. In name order the routers turned them over the
 bank's south edge, where every router violation and the LVS short of
-``signoff-top-12-eco`` lay. On the west edge the 319 pins stand on M4
+``signoff-top-12-eco`` lay; each on the free track nearest its bank pin,
+they filled every column from the targets near the east end to the bank's
+edge, and their nets turned east over the bank and in the margin towards
+the input buffers over the channel, where 84 of ``top-13``'s 95 router
+violations lay. On the west edge the 319 pins stand on M4
 along the hub's full height, 26% of its M4 tracks. Every pin is 0.4 um long,
 lies inside the die and sits on a track of its layer.
 

@@ -91,6 +91,16 @@ foreach net [expr {$level eq "rmu" ? [$block getNets] : {}}] {
   }
 }
 puts "cts: $moved leaf buffers moved to their sinks"
+# A moved leaf can stand far from the buffer that drives it: after the move,
+# u_return1.bank_valid[3]'s leaf stood 109 um from its parent, and its 8
+# register clock pins reached 145.9 ps of slew at the typical corner against
+# 60 ps (signoff-top-13). Buffer the clock wires that the moves made longer
+# than the resizer's own limit, which is 151 um at the top: this catches the
+# longest moves only (on top-14's placement it buffered none of 50).
+if {$level eq "rmu"} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 
 # Hang each memory's clock pins on the nearest leaf net of its own clock that
 # drives registers. The builder names the register tree <clock>_regs when it

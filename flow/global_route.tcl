@@ -62,6 +62,14 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_design.rpt
 
+# Free the test strap at the top for timing repair, as placement and the ECO
+# do, so that the reset pins' paths through the synchronizers' bypass, which
+# only test mode opens, are repaired before detailed routing: on top-13 they
+# reached sign-off 171.4 ps late in shift and capture (signoff-top-13), where
+# only the ECO had repaired them before
+if {[$block getName] eq "rmu"} {
+  unset_case_analysis [get_ports test_mode]
+}
 estimate_parasitics -global_routing
 set buffer_removal [expr {[$block getName] eq "rmu" ? {-skip_buffer_removal} : {}}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20 {*}$buffer_removal
@@ -69,6 +77,14 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 20 {*}$buffer_r
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 set hold_margin [expr {[$block getName] eq "rmu_bank" ? 11 : 8}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+# At the top, repair slew and load again after timing repair, whose sizing
+# and hold buffers change the loads of nets that repair_design had sized:
+# after routing, 87 pins missed the slow corner's 320 ps slew limit in every
+# mode, worst an ICG's SE pin at 411.6 ps behind a BUFx2 that drove 32 of the
+# scan enable's loads (signoff-top-13)
+if {[$block getName] eq "rmu"} {
+  repair_design -slew_margin $design_margin -cap_margin $design_margin
+}
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_timing.rpt

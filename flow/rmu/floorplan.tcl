@@ -242,10 +242,11 @@ proc strap_free_tracks {low high} {
   return [lsort -real -unique $free]
 }
 
-# Place a group of south pins in the order of their targets, each on the
-# free M7 track nearest its target past the pin before it, with room left
-# for the pins after it
-proc place_by_target {names targets low high} {
+# Place a group of south pins in the order of their targets. With spread
+# 0, each goes on the free M7 track nearest its target past the pin before
+# it, with room left for the pins after it. With spread 1, the pins take the
+# free tracks evenly over the whole stretch, in the same order.
+proc place_by_target {names targets low high {spread 0}} {
   set free [strap_free_tracks $low $high]
   set count [llength $names]
   set gap 1
@@ -260,15 +261,20 @@ proc place_by_target {names targets low high} {
   set track [expr {-$gap}]
   set index 0
   set moved 0.0
+  set step [expr {[llength $free] / double($count)}]
   foreach entry $order {
     lassign $entry target name
-    set track [expr {$track + $gap}]
-    while {$track + 1 < [llength $free] && abs([lindex $free [expr {$track + 1}]] - $target) <= abs([lindex $free $track] - $target)} {
-      incr track
-    }
-    set last [expr {[llength $free] - 1 - ($count - 1 - $index) * $gap}]
-    if {$track > $last} {
-      set track $last
+    if {$spread} {
+      set track [expr {int(($index + 0.5) * $step)}]
+    } else {
+      set track [expr {$track + $gap}]
+      while {$track + 1 < [llength $free] && abs([lindex $free [expr {$track + 1}]] - $target) <= abs([lindex $free $track] - $target)} {
+        incr track
+      }
+      set last [expr {[llength $free] - 1 - ($count - 1 - $index) * $gap}]
+      if {$track > $last} {
+        set track $last
+      }
     }
     set x [lindex $free $track]
     set moved [expr {max($moved, abs($x - $target))}]
@@ -380,7 +386,20 @@ for {set column 0} {$column < 4} {incr column} {
   foreach name [concat $pins $chains] {
     dict set targets $name [bank_pin_x $bank $name]
   }
-  place_by_target [concat $pins $chains] $targets $low [expr {$low + $bank_width}]
+  # The return ports of B0 and B1 (314 pins each) spread evenly over the
+  # bank and the channel east of it, up to the next bank's halo. Packed at
+  # three to a gcell column, all the M7 the global router gives over a bank,
+  # from the targets near the east end to the bank's edge, their nets found
+  # no M7 left and turned east over the bank and in the 2.2 um margin
+  # towards the input buffers over the channel: after rip-up, top-13 had 733
+  # of its overflows over the south-east ends of B0 and B1 and 208 in the
+  # margin below them, and the detailed router left 84 of its 95
+  # violations there.
+  if {[llength $pins] > 100} {
+    place_by_target [concat $pins $chains] $targets $low [expr {$low + $bank_pitch - $keep_out}] 1
+  } else {
+    place_by_target [concat $pins $chains] $targets $low [expr {$low + $bank_width}]
+  }
 }
 
 # Issue, reissue, clk and rst_n on the west edge at the hub, facing the register file
