@@ -56,7 +56,13 @@ First review of the plan
        bank pins and kept them out of the gcell columns that the M7 straps
        block: 1,615 overflows at its first global route, and 95 router
        violations after 20 rounds, 84 of them at the south-east corners of
-       B0 and B1 (``signoff-top-13``). R2 stays open.
+       B0 and B1 (``signoff-top-13``). ``top-14`` spread each return
+       port's pins evenly over its bank and the channel east of it: 2,569
+       overflows, most of them over B4 where the reissue bus's leg drops
+       to the main hub, and 39 router violations after 20 rounds, all on
+       11 return nets that move a track on M6 at the south edges of B0 and
+       B1, none over B4 (``signoff-top-14``: 12 shorts, 1 LVS short). R2
+       stays open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one

@@ -851,3 +851,51 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``top-14``
+     - rmu
+     - c425898, flow of 130c60b
+     - floorplan to global route (return pins spread over each bank and its east channel; repair with test_mode free and slew again after timing), detailed route (39 violations, 6,533 s), finish and GDS without the ECO
+     - -129.3 (global route)
+     - -1,674.3
+     - +8.0
+     - 2,569
+     - 
+     - 29,277
+     - 4,037
+     - route.rst
+   * - ``gr20``
+     - rmu
+     - c425898, flow of 130c60b
+     - scratch: top-14's clock tree through the first global route with 20 rip-up rounds instead of 5, stopped after the 15th round's report: 2,459, 2,469 and 2,224 gcell overflows after 5, 10 and 15 rounds, moving from B4 (1,997 vertical) to the south edges of B0 and B1 (1,838 horizontal)
+     - 
+     - 
+     - 
+     - 2,224 (15 rounds)
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-14``
+     - rmu
+     - c425898, flow of 130c60b
+     - sign-off, all checks, on top-14's final database without its ECO
+     - -85.2 (func; shift passes)
+     - 
+     - -16.2 (FF)
+     - 
+     - fail (8 M6.AUX.3, 2 M7.AUX.3 at the south edges of B0 and B1)
+     - 
+     - 
+     - route.rst
+   * - ``flat-final-14``
+     - both
+     - c425898
+     - flat timing, final netlists and SPEFs of top-14 without its ECO and bank-8, every mode at SS and FF
+     - -113.6 (func, capture, mbist, SS); shift +14.8
+     - -12,133.0
+     - -16.2 (FF)
+     - 
+     - 
+     - 
+     - 
+     - route.rst

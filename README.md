@@ -22,25 +22,26 @@ ECO stage on its routed database, and is signed off at its level: rebuilt
 from a clean build folder (`bank-8`, flow of 3a64ba3), its whole sign-off
 run (`signoff-bank-9`) reads SIGNOFF PASS (`runs/signoff.rst`), and its
 views are released in `views/rmu_bank/` for the top. The top is routed to
-GDS on those views (`top-13`, flow of 04c7a0e): a supply grid that ends on
+GDS on those views (`top-14`, flow of 130c60b): a supply grid that ends on
 M9, as the limits' top supply layer requires, each rail's bumps on a 50 um
-lattice of its own from (20, 40) um, the south pins in their bank pins'
-order, and no cells in the channels. Its ECO stage did not run this time.
-Its whole sign-off run (`signoff-top-13`) fails on routing, DRC, LVS,
-slack, clocks, slew and IR drop, each a row of `signoff/pending`: 95 router
-violations, 84 of them at the south-east corners of B0 and B1, 6 LVS
-shorts there and over B4, setup -48.9 ps (func) and -171.4 ps (shift,
-`rst_n`, which the ECO repairs), IR drop 1.724% on VDD and 1.794% on VSS
-against 1.6% (estimates). `top-12` after its ECO (`signoff-top-12-eco`,
-flow of 79516f3) remains the best-timed routed top, but its pad straps
-above M9 are not allowed. The RTL
+lattice of its own from (20, 40) um, each return port's south pins spread
+in their bank pins' order over the bank and the channel east of it, and no
+cells in the channels. Its ECO stage did not run this time. Its whole
+sign-off run (`signoff-top-14`) fails on routing, DRC, LVS, slack, clocks,
+slew and IR drop, each a row of `signoff/pending`: 39 router violations
+(95 on `top-13`), all on 11 return nets at the south edges of B0 and B1,
+one LVS short there, setup -85.2 ps (func, into B5 across B4; shift now
+passes), hold -16.2 ps at FF, clk port skew 117.8 ps, IR drop 1.723% on
+VDD and 1.794% on VSS against 1.6% (estimates). `top-12` after its ECO
+(`signoff-top-12-eco`, flow of 79516f3) remains the best-timed routed top,
+but its pad straps above M9 are not allowed. The RTL
 is frozen at c2f2a73; c425898 changed it since, for the four-state check, with
 the reason in its commit.
 
 ## Targets and results
 
 Figures of `signoff-bank-8` and `signoff-bank-9` (the same bank, rebuilt) come from the flow of 3a64ba3 and the RTL of
-c425898; figures of `top-13`, `signoff-top-13` and `flat-final-13` from the flow of 04c7a0e and the same RTL (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
+c425898; figures of `top-14`, `signoff-top-14` and `flat-final-14` from the flow of 130c60b and the same RTL (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -51,28 +52,28 @@ register-file macros rest on their typical-only view and are estimates.
 | Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-8` |
 | Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-8` |
 | Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8` |
-| Top setup and hold, every mode, SS and FF, extracted | 0 ps | without the ECO: func SS setup -48.9 ps (`ret0_warp[0]` into the return port) and output -47.3 ps (`ret1_credit[6]`); shift and capture SS -171.4 ps (`rst_n` into the counters, which only the ECO times with `test_mode` free; -42.1 ps after it on `top-12`); hold misses by 7.5 ps (SS), 2.4 ps (TT) and 6.6 ps (FF); shift hold into the `clk`/`pclk` synchronizers now passes (open) | `signoff-top-13` |
-| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -75.1 ps (func, mbist) and -171.4 ps (shift, capture); hold -7.6 ps (SS) and -6.6 ps (FF); FF setup passes (open) | `flat-final-13` |
+| Top setup and hold, every mode, SS and FF, extracted | 0 ps | without the ECO: func, capture and mbist SS setup -85.2 ps (the return trunk into B5, across B4) and output -21.4 ps (`ret0_credit[5]`); shift setup passes (`rst_n`'s test-mode paths, -171.4 ps on `signoff-top-13`, are repaired at global route now); hold misses by 8.0 ps (SS), 9.0 ps (TT) and 16.2 ps (FF) (open) | `signoff-top-14` |
+| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -113.6 ps (func, capture, mbist), shift +14.8 ps; hold -8.0 ps (SS) and -16.2 ps (FF); FF setup passes (open) | `flat-final-14` |
 | Bank flops against the top's registers, clock arrival | balanced | -19 to +7 ps of the top's 673 ps mean | `cts-top-11` |
 | Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps; the write gate's branch arrives about 20 ps early | `check_targets` and `clock_spread.tcl` on `bank-8` |
-| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 142.8 ps and 661.7 ps, pclk 93.5 ps and 665.7 ps, tck 102.8 ps and 373.7 ps (open) | `check_targets` on `top-13` |
+| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 285.4 ps and 775.9 ps, pclk 91.3 ps and 661.4 ps, tck 110.7 ps and 386.8 ps (open; clk 142.8 ps and 661.7 ps on `top-13`) | `check_targets` on `top-14` |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-8` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 13,980 synthesized | `synth-top`, RTL of c2f2a73 |
 | Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on the final bank of `signoff-bank-8` |
-| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-13` |
-| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-13` |
-| SLVT share of cells | at most 35% | bank 6.1%, top 15.3% | `check_targets` on `signoff-bank-8`'s bank and on `top-13` |
-| Hold buffers | under 10% of cell area | bank 6.28%, top 3.82% | `check_targets` on `signoff-bank-8`'s bank and on `top-13` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-8` and `top-13` |
+| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.9% of the part free of banks | `check_targets` on `top-14` |
+| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-14` |
+| SLVT share of cells | at most 35% | bank 6.1%, top 15.0% | `check_targets` on `signoff-bank-8`'s bank and on `top-14` |
+| Hold buffers | under 10% of cell area | bank 6.28%, top 4.84% | `check_targets` on `signoff-bank-8`'s bank and on `top-14` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-8` and `top-14` |
 | Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-9` |
-| Top routing, LVS, equivalence, RTL match | clean | 95 router violations (84 at the south-east corners of B0 and B1, 11 over B4), 33 shorts in sign-off's routing check, 6 LVS shorts, 5 DRC markers there (open); supply within M9; equiv and rtl pass | `signoff-top-13` |
-| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-9`, `signoff-top-13` |
+| Top routing, LVS, equivalence, RTL match | clean | 39 router violations (all on 11 return nets at the south edges of B0 and B1), 12 shorts in sign-off's routing check, 1 LVS short, 10 DRC markers there (open); supply within M9; equiv and rtl pass | `signoff-top-14` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-9`, `signoff-top-14` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `rtl-skid-mut`, `signoff-bank-3` |
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
 | Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
-| Top power on the BIST workload | | 299.7 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-13` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.724% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-9`, `signoff-top-13`, `check_targets` |
-| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-13` |
+| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-14` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.723% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-9`, `signoff-top-14`, `check_targets` |
+| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-14` |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -138,27 +139,38 @@ log says so.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top's detailed route ends at its 20th round with 95 violations on
-  `top-13` (55 on `top-12`), 84 of them at the south-east corners of B0
-  and B1, where returns from the south pins turn towards the channels
-  (`runs/route.rst`). Ordering the south pins by their bank pins and
-  keeping them out of the gcell columns that the M7 straps block did not
-  remove these turns; closing the margins to M2 to M6 made global routing
-  far worse (`top-13d`, `top-13e`). The nets that turn are those of pins
-  at the east end of each stretch; the next change keeps those pins off
-  the bank's east end or gives their nets a path in the channel. The
-  shorts have not been repaired by hand.
-- The top's ECO stage did not run on `top-13` (its detailed route took
-  6,706 s); without it, `rst_n`'s test-mode paths miss by 171.4 ps in
-  shift and capture and 87 pins miss slew. On `top-12` the ECO took them
-  to -42.1 ps and 23 pins.
-- Global route of the top overflows over B4 (672 of `top-13`'s first 1,615
-  overflows), where the return legs and the reissue bus's leg cross on M7.
-  Buffers that brought B6's and B7's reissue outputs down to the main hub
-  moved the joins there but raised the overflow to 63,577 (`top-13a`) and
-  were taken out.
-- The top's static IR drop (1.724% on VDD, 1.794% on VSS) is over its
-  1.6% with the grid within M9; summed with the bank's at 1.25 times the
+- The top's detailed route ends at its 20th round with 39 violations on
+  `top-14` (95 on `top-13`), all on 11 return nets at the south edges of
+  B0 and B1 that move one or two M7 tracks on M6 over the bank's supply
+  strap, where their global routes turn across a gcell with no horizontal
+  capacity (`runs/route.rst`). Spreading each return port's pins over its
+  bank and east channel cleared the east corners and B4; 20 global-route
+  rip-up rounds instead of 5 only moved the overflow from B4 to these
+  edges (`gr20`). The next change keeps those nets' global routes
+  vertical over the banks, or repairs the 11 nets in a scripted stage on
+  the routed database. The shorts have not been repaired by hand.
+- The top's ECO stage did not run on `top-14` or `top-13`, for the
+  session's time. `top-14`'s global route now repairs `rst_n`'s test-mode
+  paths (shift setup passes) and slew again after timing repair (33 slew
+  pins at SS, 87 on `top-13`).
+- The top's clock tree came out more spread on `top-14` than on `top-13`
+  (clk registers 490 to 776 ps at SS against 519 to 662 ps): five leaves
+  of the root's register tree arrive at about 520 ps and six others at
+  about 700 ps (`scripts/clock_spread.tcl`). That shows as port skew
+  (117.8 ps), hold at FF (-16.2 ps) and flat setup (-113.6 ps). The leaf of
+  `u_return1.bank_valid[3]` still stands far from its parent (192.6 ps of
+  clock slew at TT); the clock tree stage's new `repair_clock_nets` after
+  the leaf moves uses the resizer's 151 um limit and buffered nothing.
+- Global route of the top overflows over B4 (2,134 of `top-14`'s 2,569
+  overflows after 5 rounds), where the reissue bus's leg drops from
+  `u_reissue_output.u_leg`, at about x 51 um in the leg hub, to the main
+  hub, and the return trunk into B5 crosses (setup -85.2 ps there).
+  The next change places the leg's join by the channel between B4 and B5,
+  so that the crossing takes the channel. Buffers that brought B6's and B7's reissue
+  outputs down to the main hub raised the overflow to 63,577 (`top-13a`)
+  and were taken out.
+- The top's static IR drop (1.723% on VDD, 1.794% on VSS on `top-14`) is
+  over its 1.6% with the grid within M9; summed with the bank's at 1.25 times the
   draw it meets 3% (2.63% and 2.72%). M7 straps every 2.7 um would meet
   1.6% (1.495% and 1.419% on `top-12`'s routes, `ir2-K`) but take a third
   of M7's tracks over B4 and B5, which the leg's crossing needs first.
@@ -166,9 +178,9 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   speaks of pad straps; the grid no longer has any. The script is an input
   of the bank's finish stage, so the comment waits for the bank's next
   rebuild.
-- The top's clk leaves spread from 546 to 667 ps at SS; a scratch clock
-  balance step on the global routes hit EST-0104 in the resizer and is not
-  in the flow.
+- A scratch clock balance step for the top's clk leaves, tried on an
+  earlier top's global routes, hit EST-0104 in the resizer and is not in
+  the flow.
 - The project's bump check reads each rail's lattice. The requirements'
   50 um bump pitch is taken per rail, as the plan and the layout issue give
   it, so VDD and VSS pads stand 35.4 um apart on the diagonal.
@@ -178,6 +190,10 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 - `make signoff` has not been run from a clean checkout to the end; both
   levels were rebuilt from an empty build folder stage by stage (`bank-8`,
   `top-11`, and `top-12`, built from synthesis in a scratch folder and
-  moved into the build folder after global route); `top-13` was rebuilt
-  from its floorplan in the build folder with `make grt-top` and `make
-  final-top ECO_LEVELS=rmu_bank`.
+  moved into the build folder after global route); `top-14` was rebuilt
+  from its floorplan in the build folder with `make route-top` and `make
+  -o check-views final-top ECO_LEVELS=rmu_bank`. The `-o check-views`
+  kept make from rebuilding the bank, whose stamps hash
+  `flow/cts.tcl` and `flow/global_route.tcl`; their new lines run only at
+  the top, so the bank's build is unchanged, but it has not been rebuilt
+  on them and `make check-views` did not run for `top-14`.
