@@ -157,7 +157,13 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   (clk registers 490 to 776 ps at SS against 519 to 662 ps): five leaves
   of the root's register tree arrive at about 520 ps and six others at
   about 700 ps (`scripts/clock_spread.tcl`). That shows as port skew
-  (117.8 ps), hold at FF (-16.2 ps) and flat setup (-113.6 ps). The leaf of
+  (117.8 ps), hold at FF (-16.2 ps) and flat setup (-113.6 ps). Traced
+  on the final database at SS, the tree's branch points that the builder
+  set over B4 and B5 went to either hub: the path to the leg hub's leaves
+  runs from the main hub (`clkbuf_1_0_0`, y 135 um) to the leg hub
+  (`clkbuf_1_0_1`, y 219 um), back to the main hub (`clkbuf_3_3_0`) and up
+  again (`wire9842`), 642.6 ps at the leaf's input against 468.1 ps at a
+  main-hub leaf's (`clkbuf_leaf_8`), which stays in the hub. The leaf of
   `u_return1.bank_valid[3]` still stands far from its parent (192.6 ps of
   clock slew at TT); the clock tree stage's new `repair_clock_nets` after
   the leaf moves uses the resizer's 151 um limit and buffered nothing.
