@@ -899,3 +899,15 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``fix14``
+     - rmu
+     - c425898, flow of 130c60b
+     - scratch: top-14's routed database with the wires of the 11 nets that hold the router's violations taken off, the guides kept (incremental global route changed none), and the detailed route run again in 12 threads: 905 violations after the first pass (28 min), 871 after the second (48 min in all); stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst

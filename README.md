@@ -146,9 +146,10 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   capacity (`runs/route.rst`). Spreading each return port's pins over its
   bank and east channel cleared the east corners and B4; 20 global-route
   rip-up rounds instead of 5 only moved the overflow from B4 to these
-  edges (`gr20`). The next change keeps those nets' global routes
-  vertical over the banks, or repairs the 11 nets in a scripted stage on
-  the routed database. The shorts have not been repaired by hand.
+  edges (`gr20`), and routing those 11 nets again on their own guides
+  beside the other nets' wires went from 905 to 871 violations in two
+  passes (`fix14`, stopped). The next change gives those nets guides that
+  stay on M7 over the banks. The shorts have not been repaired by hand.
 - The top's ECO stage did not run on `top-14` or `top-13`, for the
   session's time. `top-14`'s global route now repairs `rst_n`'s test-mode
   paths (shift setup passes) and slew again after timing repair (33 slew
