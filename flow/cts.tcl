@@ -53,44 +53,76 @@ puts "cts: [llength $macro_clock_pins] macro clock pins detached"
 # Build the tree from LVT buffers; load.tcl estimates clock wires on M5,
 # where they are routed. Leaf clusters of 16 sinks within 30 um keep the clock
 # pins under the 60 ps that sign-off allows at the typical corner; the default
-# clusters left 36 pins of a gated branch at 77 ps.
+# clusters left 36 pins of a gated branch at 77 ps. The bank repairs its
+# long clock wires in the builder; the top repairs them after moving the
+# tree's buffers (below), since a repeater set into a wire that the moves
+# then shorten stays where the wire was: on top-14 the wire from the branch
+# above six leaf buffers of the leg hub to those leaves got one in the leg
+# hub, and the branch, whose only load it was, stayed in the main hub.
+set clock_net_repair [expr {$level eq "rmu" ? {} : {-repair_clock_nets}}]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets {*}[expr {[info exists ::env(CTS_EXTRA)] ? $::env(CTS_EXTRA) : {}}]
+  {*}$clock_net_repair {*}[expr {[info exists ::env(CTS_EXTRA)] ? $::env(CTS_EXTRA) : {}}]
 
-# Move each leaf buffer to the middle of its sinks. The builder sets branch
-# points over the banks and then pushes them off, so that at the top a tck
-# leaf stood in a channel 85 um from its registers in the leg hub, and its
-# pins reached 331 ps of slew at the typical corner (signoff-top-11). The
-# bank's tree is left as released.
+# Move each buffer of the builder's trees to the middle of its loads,
+# leaves first and then the branches above them, pass by pass until none
+# moves. The builder sets branch points over the banks and then pushes them
+# off: at the top a tck leaf stood in a channel 85 um from its registers in
+# the leg hub, and its pins reached 331 ps of slew at the typical corner
+# (signoff-top-11). Moving the leaves alone left their parents where the
+# builder had pushed them: on top-14 the branch above six leaves of the
+# leg hub stood in the main hub, 84 um below them, so their clock crossed B4
+# three times and reached the registers about 180 ps after the main hub's
+# (clk skew 285.4 ps, check_targets on top-14), and the root buffer of the
+# register tree stood 100 um east of the one buffer it drives. A buffer whose
+# loads' middle lies over a bank drives both hubs and stays put, since the
+# legalizer would push it into either. The bank's tree is left as released.
 set moved 0
-foreach net [expr {$level eq "rmu" ? [$block getNets] : {}}] {
-  if {![string match clknet_* [$net getName]]} continue
-  set driver ""
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
+set dbu [$block getDefUnits]
+set bank_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+proc over_block {x y} {
+  global bank_boxes
+  foreach box $bank_boxes {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
     }
-    incr sum_x $x
-    incr sum_y $y
-    incr loads
   }
-  if {$driver eq "" || $loads == 0 || ![string match clkbuf_* [$driver getName]]} continue
-  set centre_x [expr {$sum_x / $loads}]
-  set centre_y [expr {$sum_y / $loads}]
-  lassign [$driver getLocation] x y
-  if {abs($x - $centre_x) + abs($y - $centre_y) > 20 * [$block getDefUnits]} {
-    $driver setLocation $centre_x $centre_y
-    incr moved
-  }
+  return 0
 }
-puts "cts: $moved leaf buffers moved to their sinks"
+for {set pass 0} {$level eq "rmu" && $pass < 12} {incr pass} {
+  set moved_now 0
+  foreach net [$block getNets] {
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {$driver eq "" || $loads == 0 || ![string match clkbuf_* [$driver getName]]} continue
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    if {[over_block $centre_x $centre_y]} continue
+    lassign [$driver getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 20 * $dbu} {
+      puts [format "cts: pass %d %s from (%.1f, %.1f) to (%.1f, %.1f) um" $pass [$driver getName] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+      $driver setLocation $centre_x $centre_y
+      incr moved_now
+    }
+  }
+  incr moved $moved_now
+  if {$moved_now == 0} break
+}
+puts "cts: $moved moves of tree buffers to their loads"
 # A moved leaf can stand far from the buffer that drives it: after the move,
 # u_return1.bank_valid[3]'s leaf stood 109 um from its parent, and its 8
 # register clock pins reached 145.9 ps of slew at the typical corner against
@@ -100,6 +132,108 @@ puts "cts: $moved leaf buffers moved to their sinks"
 if {$level eq "rmu"} {
   estimate_parasitics -placement
   repair_clock_nets
+}
+
+# The builder gives each clock a tree for its registers and one for its
+# clock gates, balanced as it placed them. The moves above shorten the
+# register tree, whose branches the builder had set furthest from their
+# loads: on top-14's placement its registers came 96 ps before the gated
+# ones on the mean, against 31 ps with the leaves alone moved (top-14).
+# Below the stem of repeaters that all of a clock's registers share, delay
+# each branch to the latest branch's mean arrival with a chain of BUFx4
+# (about 27 ps each at the slow corner) ahead of it.
+proc tree_path {inst root_net_name} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+        set input $iterm
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+    if {[$net getName] eq $root_net_name} {
+      return [lreverse $path]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst $driver
+    lappend path [$inst getName]
+  }
+  return {}
+}
+if {$level eq "rmu"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach clock [all_clocks] {
+    set clock_name [get_full_name $clock]
+    set port_buffer [$block findInst clock_port_buffer_$clock_name]
+    if {$port_buffer eq "NULL"} continue
+    set root_net [[$port_buffer findITerm Y] getNet]
+    # Each register's buffers from the port buffer down, and the stem of
+    # repeaters that all of them share
+    set paths {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if {$clock_name ni [lmap pin_clock [get_property $pin clocks] {get_full_name $pin_clock}]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[[$inst getMaster] isBlock]} continue
+      set path [tree_path $inst [$root_net getName]]
+      if {[llength $path] == 0} continue
+      lappend paths [list $path [get_property $pin arrival_max_rise]]
+    }
+    if {[llength $paths] == 0} continue
+    set stem 0
+    while {1} {
+      set names [lsort -unique [lmap entry $paths {lindex $entry 0 $stem}]]
+      if {[llength $names] != 1 || [lindex $names 0] eq ""} break
+      incr stem
+    }
+    set arrivals [dict create]
+    foreach entry $paths {
+      lassign $entry path arrival
+      dict lappend arrivals [lindex $path $stem] $arrival
+    }
+    if {[dict size $arrivals] < 2} continue
+    set means [dict create]
+    dict for {root values} $arrivals {
+      dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    dict for {root mean} $means {
+      set count [expr {int(round(($latest - $mean) / 27.0))}]
+      if {$count > 12} {
+        error "cts: $clock_name tree under $root [format %.1f [expr {$latest - $mean}]] ps early, more than a chain should take"
+      }
+      puts [format "cts: %s tree under %s: %d registers at %.1f ps on the mean, %d delay buffers" \
+        $clock_name $root [llength [dict get $arrivals $root]] $mean $count]
+      set inst [$block findInst $root]
+      set input [$inst findITerm [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name [regsub -all {[^A-Za-z0-9_]} "${clock_name}_tree_delay_${root}_$index" _]
+        set buffer [odb::dbInst_create $block $chain_master $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $output
+        $input disconnect
+        $input connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+    }
+  }
 }
 
 # Hang each memory's clock pins on the nearest leaf net of its own clock that

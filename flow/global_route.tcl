@@ -22,9 +22,16 @@ if {[$block getName] eq "rmu"} {
   set above [[[ord::get_db_tech] findRoutingLayer [expr {[[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel] + 1}]] getName]
   set_routing_layers -signal M2-$above -clock M4-$top_layer
   set_global_routing_layer_adjustment $above 1.0
-  # M7 holds no pins at the top, only wires that pass over the banks, so
-  # the detailed router needs fewer of its tracks kept free
-  set_global_routing_layer_adjustment $top_layer 0.1
+  # M7 holds no signal pins over the banks, only wires that pass over them.
+  # The global router counts at most four wires in a gcell column of M7
+  # there (its congestion reports), where the column holds nearly nine
+  # tracks, so it keeps all four: with 10% kept free it counted three, the
+  # south pins took all three in their columns, and after 5 rounds 27 return
+  # nets turned over B0 and B1 on M6, where the bank leaves no track, and
+  # 2,309 gcells overflowed, most of them over B4. With four, 8 return nets
+  # turned and 497 gcells overflowed (scratch global routes of 5 rounds on
+  # top-14's clock tree database, without the repairs).
+  set_global_routing_layer_adjustment $top_layer 0.0
 }
 
 file mkdir $build_dir/reports

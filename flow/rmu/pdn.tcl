@@ -47,7 +47,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells rmu_bank
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-pdngen
+# Keep every strap to the core's edge. Trimmed, each strap stopped at its
+# last via to the M8 mesh, so the VDD straps of M7 began 3 um above the
+# south edge of the lower banks, where the first VDD strap of M8 lies, and
+# the VSS straps at the edge. The global router took the free stretch of a
+# VDD strap's column as M7 to rise in, and the return nets that did so had
+# to turn on M6 over the bank where the strap began: 9 of the 11 nets that
+# held all of the detailed router's violations on top-14 rose so. With the
+# straps kept whole, 3 return nets turned over a bank in a scratch global
+# route, all at the banks' pin edge in the hub, against 8 (same route,
+# straps trimmed).
+pdngen -skip_trim
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals
