@@ -911,3 +911,51 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``grcap``
+     - rmu
+     - c425898, flow of 130c60b
+     - scratch: global route alone (5 rounds, 8 threads) on ``top-14``'s clock tree database with the stage's layer settings: 2,309 overflow and 27 return nets with M6 guides over a bank as the flow stood, 497 and 8 with no M7 adjustment, 491 and 3 with the M7 straps also drawn to the core's edge (runs/reports/rmu_grt_top15a.txt)
+     - 
+     - 
+     - 
+     - 491
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``c15``
+     - rmu
+     - c425898, ``flow/cts.tcl`` of 9f62421 (the last trial's code as committed, its comments edited after)
+     - scratch: the clock tree stage on ``top-14``'s placement, run while its moves and balance were written; the register tree's registers came 96 ps before the gated ones on the mean before the balance (31 ps with the leaves alone moved), and the balance added 4 BUFx4 to clk's register tree and 4 to one of tck's two branches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``top-15a``
+     - rmu
+     - c425898, flow of 9f62421
+     - floorplan to global route with the grid drawn untrimmed (``pdngen -skip_trim``), M7's full global-route capacity and the clock tree's moves and balance; detailed route stopped during round 15 at 499 violations, 458 of the markers after round 10 between the hub's M5 supply straps and the taps' stubs at the banks' pin edges
+     - -116.3 (global route)
+     - -810.6
+     - +8.0
+     - 38
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``top-15``
+     - rmu
+     - c425898, flow of the grid's fix after 9f62421
+     - floorplan to global route (trimmed grid with the M7 straps drawn to the core's south edge, M7's full global-route capacity, the clock tree's moves and balance)
+     - -59.3 (global route)
+     - -441.4
+     - +8.0
+     - 151
+     - 
+     - 
+     - 
+     - route.rst

@@ -47,17 +47,39 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells rmu_bank
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Keep every strap to the core's edge. Trimmed, each strap stopped at its
-# last via to the M8 mesh, so the VDD straps of M7 began 3 um above the
-# south edge of the lower banks, where the first VDD strap of M8 lies, and
-# the VSS straps at the edge. The global router took the free stretch of a
-# VDD strap's column as M7 to rise in, and the return nets that did so had
-# to turn on M6 over the bank where the strap began: 9 of the 11 nets that
-# held all of the detailed router's violations on top-14 rose so. With the
-# straps kept whole, 3 return nets turned over a bank in a scratch global
-# route, all at the banks' pin edge in the hub, against 8 (same route,
-# straps trimmed).
-pdngen -skip_trim
+pdngen
+
+# Start every M7 strap at the core's south edge. pdngen trims each strap to
+# its last via, so the VDD straps of M7 began 3 um above the south edge of
+# the lower banks, where the first VDD strap of M8 lies, and the VSS straps
+# at the edge. The global router took the free stretch of a VDD strap's
+# column as M7 to rise in, and the return nets that did so had to turn on
+# M6 over the bank where the strap began: 9 of the 11 nets that held all of
+# the detailed router's violations on top-14 rose so. With the straps
+# reaching the edge, 3 return nets turned over a bank in a scratch global
+# route, all at the banks' pin edge in the hub, against 8 (same route).
+# The straps are extended here rather than left untrimmed: untrimmed, the
+# M5 straps of the hub ran on to the banks' pin edges, where the detailed
+# router met 458 shorts and spacing markers between them and the taps' stubs
+# and stopped gaining at about 500 violations (top-15, stopped).
+set core_bottom [[$block getCoreArea] yMin]
+set extended 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set stubs {}
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+      if {[$wire yMin] > $core_bottom && [$wire yMin] < $core_bottom + round(10 * $dbu)} {
+        lappend stubs [list [$wire xMin] $core_bottom [$wire xMax] [$wire yMin]]
+      }
+    }
+    foreach stub $stubs {
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M7] {*}$stub STRIPE
+      incr extended
+    }
+  }
+}
+puts "pdn: $extended M7 straps extended to the core's south edge"
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals

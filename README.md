@@ -143,13 +143,17 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   `top-14` (95 on `top-13`), all on 11 return nets at the south edges of
   B0 and B1 that move one or two M7 tracks on M6 over the bank's supply
   strap, where their global routes turn across a gcell with no horizontal
-  capacity (`runs/route.rst`). Spreading each return port's pins over its
-  bank and east channel cleared the east corners and B4; 20 global-route
-  rip-up rounds instead of 5 only moved the overflow from B4 to these
-  edges (`gr20`), and routing those 11 nets again on their own guides
-  beside the other nets' wires went from 905 to 871 violations in two
-  passes (`fix14`, stopped). The next change gives those nets guides that
-  stay on M7 over the banks. The shorts have not been repaired by hand.
+  capacity (`runs/route.rst`). The cause is found: nine of the 11 rose in
+  the column of a VDD strap of M7, which pdngen had trimmed to start 3 um
+  above the banks' south edge, and turned where it began; and the global
+  router counted three M7 wires in a column over a bank, all taken by the
+  south pins. The flow now draws the M7 straps to the core's edge and gives
+  M7 all four wires that the router counts (9f62421 and the grid's fix
+  after it): `top-15`'s global route has 151 overflow after 5 rounds, none
+  over B0 and B1 (2,569 on `top-14`). A first try left the whole grid
+  untrimmed (`top-15a`), which ran the hub's M5 straps on to the banks' pin
+  edges, and its detailed route stood at 499 violations (stopped).
+  `top-15`'s detailed route is the next record.
 - The top's ECO stage did not run on `top-14` or `top-13`, for the
   session's time. `top-14`'s global route now repairs `rst_n`'s test-mode
   paths (shift setup passes) and slew again after timing repair (33 slew
@@ -159,23 +163,29 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   of the root's register tree arrive at about 520 ps and six others at
   about 700 ps (`scripts/clock_spread.tcl`). That shows as port skew
   (117.8 ps), hold at FF (-16.2 ps) and flat setup (-113.6 ps). Traced
-  on the final database at SS, the tree's branch points that the builder
-  set over B4 and B5 went to either hub: the path to the leg hub's leaves
-  runs from the main hub (`clkbuf_1_0_0`, y 135 um) to the leg hub
-  (`clkbuf_1_0_1`, y 219 um), back to the main hub (`clkbuf_3_3_0`) and up
-  again (`wire9842`), 642.6 ps at the leaf's input against 468.1 ps at a
-  main-hub leaf's (`clkbuf_leaf_8`), which stays in the hub. The leaf of
-  `u_return1.bank_valid[3]` still stands far from its parent (192.6 ps of
-  clock slew at TT); the clock tree stage's new `repair_clock_nets` after
-  the leaf moves uses the resizer's 151 um limit and buffered nothing.
-- Global route of the top overflows over B4 (2,134 of `top-14`'s 2,569
+  on `top-14`'s databases, the branch above those six leaves of the leg
+  hub (`clkbuf_3_3_0`) stood in the main hub: the builder's own long-wire
+  repair had set a repeater between it and its leaves, so its loads were
+  that repeater and a dummy load beside it, whose middle lay over B4, and
+  legalization put it back at the main hub's edge. The clock tree stage
+  now moves every buffer of the builder's trees to its loads, pass by pass,
+  keeps a buffer whose loads' middle lies over a bank where it is, repairs
+  long clock wires after the moves, and delays each branch below a clock's
+  shared stem to the latest branch's mean (9f62421). At placement on
+  `top-15`, the clk register tree came within one buffer of the gated
+  tree's mean (96 ps apart before); most registers arrive within 600 to
+  700 ps at placement, but one branch of clk's register tree
+  (`clkbuf_3_5_0`, 26 registers), whose loads reach east of the hub's
+  middle, arrives at 714 to 745 ps.
+  The routed figures come with `top-15`'s record.
+- Global route of the top overflowed over B4 (2,134 of `top-14`'s 2,569
   overflows after 5 rounds), where the reissue bus's leg drops from
   `u_reissue_output.u_leg`, at about x 51 um in the leg hub, to the main
-  hub, and the return trunk into B5 crosses (setup -85.2 ps there).
-  The next change places the leg's join by the channel between B4 and B5,
-  so that the crossing takes the channel. Buffers that brought B6's and B7's reissue
-  outputs down to the main hub raised the overflow to 63,577 (`top-13a`)
-  and were taken out.
+  hub, and the return trunk into B5 crosses (setup -85.2 ps there). With
+  M7's full capacity, `top-15` has 135 there; the leg's join stays where
+  placement sets it. Buffers that brought B6's and B7's reissue outputs
+  down to the main hub raised the overflow to 63,577 (`top-13a`) and were
+  taken out.
 - The top's static IR drop (1.723% on VDD, 1.794% on VSS on `top-14`) is
   over its 1.6% with the grid within M9; summed with the bank's at 1.25 times the
   draw it meets 3% (2.63% and 2.72%). M7 straps every 2.7 um would meet
