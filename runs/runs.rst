@@ -949,7 +949,7 @@ register-file macros rest on their typical-only view and are estimates.
      - route.rst
    * - ``top-15``
      - rmu
-     - c425898, flow of the grid's fix after 9f62421
+     - c425898, flow of f663ff3
      - floorplan to global route (trimmed grid with the M7 straps drawn to the core's south edge, M7's full global-route capacity, the clock tree's moves and balance)
      - -59.3 (global route)
      - -441.4

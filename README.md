@@ -148,8 +148,8 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   above the banks' south edge, and turned where it began; and the global
   router counted three M7 wires in a column over a bank, all taken by the
   south pins. The flow now draws the M7 straps to the core's edge and gives
-  M7 all four wires that the router counts (9f62421 and the grid's fix
-  after it): `top-15`'s global route has 151 overflow after 5 rounds, none
+  M7 all four wires that the router counts (9f62421, f663ff3):
+  `top-15`'s global route has 151 overflow after 5 rounds, none
   over B0 and B1 (2,569 on `top-14`). A first try left the whole grid
   untrimmed (`top-15a`), which ran the hub's M5 straps on to the banks' pin
   edges, and its detailed route stood at 499 violations (stopped).
