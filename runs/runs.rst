@@ -959,3 +959,15 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``bankcheck``
+     - rmu_bank
+     - c425898, flow of f663ff3
+     - synthesis to abstract in an empty scratch build folder (``make BUILD=<scratch> check-views``): the views match the released ones (``check_views.sh``), and the final DEF and netlist are byte for byte ``bank-8``'s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - route.rst

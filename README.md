@@ -207,10 +207,15 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 - `make signoff` has not been run from a clean checkout to the end; both
   levels were rebuilt from an empty build folder stage by stage (`bank-8`,
   `top-11`, and `top-12`, built from synthesis in a scratch folder and
-  moved into the build folder after global route); `top-14` was rebuilt
-  from its floorplan in the build folder with `make route-top` and `make
-  -o check-views final-top ECO_LEVELS=rmu_bank`. The `-o check-views`
-  kept make from rebuilding the bank, whose stamps hash
-  `flow/cts.tcl` and `flow/global_route.tcl`; their new lines run only at
-  the top, so the bank's build is unchanged, but it has not been rebuilt
-  on them and `make check-views` did not run for `top-14`.
+  moved into the build folder after global route); `top-14` and `top-15`
+  were rebuilt from their floorplan in the build folder with `make
+  route-top` and `make -o check-views final-top ECO_LEVELS=rmu_bank`. The
+  `-o check-views` keeps make from rebuilding the bank in the build
+  folder, whose stamps hash `flow/cts.tcl` and `flow/global_route.tcl`.
+  The bank was rebuilt from synthesis in an empty scratch folder with
+  `make BUILD=<scratch> check-views` (`bankcheck`), whose stamps match the
+  flow of f663ff3 (a second `make check-views` there rebuilt nothing): its
+  views match the released ones, and its final DEF and netlist are byte
+  for byte those of `bank-8`. The stamps hash each
+  input's path as well as its content, so a bank built in another folder
+  cannot stand in for the build folder's.
