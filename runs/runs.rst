@@ -950,11 +950,35 @@ register-file macros rest on their typical-only view and are estimates.
    * - ``top-15``
      - rmu
      - c425898, flow of f663ff3
-     - floorplan to global route (trimmed grid with the M7 straps drawn to the core's south edge, M7's full global-route capacity, the clock tree's moves and balance)
+     - floorplan to global route (trimmed grid with the M7 straps drawn to the core's south edge, M7's full global-route capacity, the clock tree's moves and balance), detailed route (0 violations after 7 rounds, 4,970 s), finish and GDS without the ECO
      - -59.3 (global route)
      - -441.4
      - +8.0
      - 151
+     - 
+     - 29,062
+     - 3,993
+     - route.rst
+   * - ``signoff-top-15``
+     - rmu
+     - c425898, flow of f663ff3
+     - sign-off, all checks, on top-15's final database without its ECO: routing, DRC and LVS pass; slack, clocks, slew and IR drop open
+     - -63.0 (func); shift -7.1
+     - 
+     - -3.2 (FF)
+     - 
+     - pass (334 of 1,666 windows)
+     - 
+     - 
+     - route.rst
+   * - ``flat-final-15``
+     - rmu
+     - c425898, flow of f663ff3
+     - make flat-sta on top-15 without its ECO and bank-8: SS setup -105.9 ps (func, capture, mbist), shift -7.1 ps, hold -15.2 ps (SS) and -19.8 ps (FF), FF setup +130.5 ps
+     - -105.9
+     - -7,978.0
+     - -19.8 (FF)
+     - 
      - 
      - 
      - 

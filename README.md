@@ -21,27 +21,30 @@ The design is **not signed off**. The merge bank is routed to GDS, with an
 ECO stage on its routed database, and is signed off at its level: rebuilt
 from a clean build folder (`bank-8`, flow of 3a64ba3), its whole sign-off
 run (`signoff-bank-9`) reads SIGNOFF PASS (`runs/signoff.rst`), and its
-views are released in `views/rmu_bank/` for the top. The top is routed to
-GDS on those views (`top-14`, flow of 130c60b): a supply grid that ends on
-M9, as the limits' top supply layer requires, each rail's bumps on a 50 um
-lattice of its own from (20, 40) um, each return port's south pins spread
-in their bank pins' order over the bank and the channel east of it, and no
-cells in the channels. Its ECO stage did not run this time. Its whole
-sign-off run (`signoff-top-14`) fails on routing, DRC, LVS, slack, clocks,
-slew and IR drop, each a row of `signoff/pending`: 39 router violations
-(95 on `top-13`), all on 11 return nets at the south edges of B0 and B1,
-one LVS short there, setup -85.2 ps (func, into B5 across B4; shift now
-passes), hold -16.2 ps at FF, clk port skew 117.8 ps, IR drop 1.723% on
-VDD and 1.794% on VSS against 1.6% (estimates). `top-12` after its ECO
-(`signoff-top-12-eco`, flow of 79516f3) remains the best-timed routed top,
-but its pad straps above M9 are not allowed. The RTL
-is frozen at c2f2a73; c425898 changed it since, for the four-state check, with
-the reason in its commit.
+views are released in `views/rmu_bank/` for the top; a rebuild on the flow
+of f663ff3 in an empty folder matches them (`bankcheck`). The top is routed
+to GDS on those views (`top-15`, flow of f663ff3): a supply grid that ends
+on M9, as the limits' top supply layer requires, with every M7 strap drawn
+to the core's south edge, each rail's bumps on a 50 um lattice of its own
+from (20, 40) um, each return port's south pins spread in their bank pins'
+order over the bank and the channel east of it, no cells in the channels,
+and a clock tree whose buffers stand among their loads and whose branches
+are balanced to one another. Its detailed route ends with no violation
+(39 on `top-14`), and sign-off's routing, DRC and LVS checks pass. Its ECO
+stage did not run this time. Its whole sign-off run (`signoff-top-15`)
+stays open on slack, clocks, slew and IR drop, each a row of
+`signoff/pending`: setup -63.0 ps (func, the return trunk into B7 across
+B4 and B5; -85.2 ps on `top-14`), shift setup -7.1 ps, hold -3.2 ps at FF
+(-16.2 ps), clk port skew 96.2 ps (117.8 ps), 18 slew pins (33), IR drop
+1.724% on VDD and 1.794% on VSS against 1.6% (estimates); its record
+check failed on the figures that moved, and `runs/signoff.csv` now holds
+this run's. The RTL is frozen at c2f2a73; c425898 changed it since, for
+the four-state check, with the reason in its commit.
 
 ## Targets and results
 
 Figures of `signoff-bank-8` and `signoff-bank-9` (the same bank, rebuilt) come from the flow of 3a64ba3 and the RTL of
-c425898; figures of `top-14`, `signoff-top-14` and `flat-final-14` from the flow of 130c60b and the same RTL (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
+c425898; figures of `top-15`, `signoff-top-15` and `flat-final-15` from the flow of f663ff3 and the same RTL (the bank's RTL is unchanged since ce1b1bc). Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -52,28 +55,28 @@ register-file macros rest on their typical-only view and are estimates.
 | Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-8` |
 | Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-8` |
 | Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8` |
-| Top setup and hold, every mode, SS and FF, extracted | 0 ps | without the ECO: func, capture and mbist SS setup -85.2 ps (the return trunk into B5, across B4) and output -21.4 ps (`ret0_credit[5]`); shift setup passes (`rst_n`'s test-mode paths, -171.4 ps on `signoff-top-13`, are repaired at global route now); hold misses by 8.0 ps (SS), 9.0 ps (TT) and 16.2 ps (FF) (open) | `signoff-top-14` |
-| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -113.6 ps (func, capture, mbist), shift +14.8 ps; hold -8.0 ps (SS) and -16.2 ps (FF); FF setup passes (open) | `flat-final-14` |
+| Top setup and hold, every mode, SS and FF, extracted | 0 ps | without the ECO: func, capture and mbist SS setup -63.0 ps (the return trunk into B7, across B4 and B5) and output -6.6 ps (`ret0_credit[6]`); shift setup -7.1 ps (`rst_n`); hold passes at SS and TT and misses by 3.2 ps at FF (3 endpoints in the TAP) (open) | `signoff-top-15` |
+| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -105.9 ps (func, capture, mbist), shift -7.1 ps; hold -15.2 ps (SS) and -19.8 ps (FF); FF setup passes (open) | `flat-final-15` |
 | Bank flops against the top's registers, clock arrival | balanced | -19 to +7 ps of the top's 673 ps mean | `cts-top-11` |
 | Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps; the write gate's branch arrives about 20 ps early | `check_targets` and `clock_spread.tcl` on `bank-8` |
-| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 285.4 ps and 775.9 ps, pclk 91.3 ps and 661.4 ps, tck 110.7 ps and 386.8 ps (open; clk 142.8 ps and 661.7 ps on `top-13`) | `check_targets` on `top-14` |
+| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 199.2 ps and 703.5 ps, pclk 89.6 ps and 657.5 ps, tck 148.9 ps and 428.6 ps (open; clk 285.4 ps and 775.9 ps on `top-14`) | `check_targets` on `top-15` |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-8` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 13,980 synthesized | `synth-top`, RTL of c2f2a73 |
 | Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on the final bank of `signoff-bank-8` |
-| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.9% of the part free of banks | `check_targets` on `top-14` |
-| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-14` |
-| SLVT share of cells | at most 35% | bank 6.1%, top 15.0% | `check_targets` on `signoff-bank-8`'s bank and on `top-14` |
-| Hold buffers | under 10% of cell area | bank 6.28%, top 4.84% | `check_targets` on `signoff-bank-8`'s bank and on `top-14` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-8` and `top-14` |
+| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-15` |
+| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-15` |
+| SLVT share of cells | at most 35% | bank 6.1%, top 13.9% | `check_targets` on `signoff-bank-8`'s bank and on `top-15` |
+| Hold buffers | under 10% of cell area | bank 6.28%, top 4.51% | `check_targets` on `signoff-bank-8`'s bank and on `top-15` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-8` and `top-15` |
 | Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-9` |
-| Top routing, LVS, equivalence, RTL match | clean | 39 router violations (all on 11 return nets at the south edges of B0 and B1), 12 shorts in sign-off's routing check, 1 LVS short, 10 DRC markers there (open); supply within M9; equiv and rtl pass | `signoff-top-14` |
-| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-9`, `signoff-top-14` |
+| Top routing, LVS, equivalence, RTL match | clean | 0 router violations; routing, DRC (on the windows it drew) and LVS pass; supply within M9; equiv and rtl pass | `signoff-top-15` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-9`, `signoff-top-15` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `rtl-skid-mut`, `signoff-bank-3` |
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
 | Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
-| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-14` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.723% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-9`, `signoff-top-14`, `check_targets` |
-| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-14` |
+| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-15` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.724% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-9`, `signoff-top-15`, `check_targets` |
+| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-8` and `top-15` |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -139,54 +142,46 @@ log says so.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top's detailed route ends at its 20th round with 39 violations on
-  `top-14` (95 on `top-13`), all on 11 return nets at the south edges of
-  B0 and B1 that move one or two M7 tracks on M6 over the bank's supply
-  strap, where their global routes turn across a gcell with no horizontal
-  capacity (`runs/route.rst`). The cause is found: nine of the 11 rose in
-  the column of a VDD strap of M7, which pdngen had trimmed to start 3 um
-  above the banks' south edge, and turned where it began; and the global
-  router counted three M7 wires in a column over a bank, all taken by the
-  south pins. The flow now draws the M7 straps to the core's edge and gives
-  M7 all four wires that the router counts (9f62421, f663ff3):
-  `top-15`'s global route has 151 overflow after 5 rounds, none
-  over B0 and B1 (2,569 on `top-14`). A first try left the whole grid
-  untrimmed (`top-15a`), which ran the hub's M5 straps on to the banks' pin
-  edges, and its detailed route stood at 499 violations (stopped).
-  `top-15`'s detailed route is the next record.
-- The top's ECO stage did not run on `top-14` or `top-13`, for the
-  session's time. `top-14`'s global route now repairs `rst_n`'s test-mode
-  paths (shift setup passes) and slew again after timing repair (33 slew
-  pins at SS, 87 on `top-13`).
-- The top's clock tree came out more spread on `top-14` than on `top-13`
-  (clk registers 490 to 776 ps at SS against 519 to 662 ps): five leaves
-  of the root's register tree arrive at about 520 ps and six others at
-  about 700 ps (`scripts/clock_spread.tcl`). That shows as port skew
-  (117.8 ps), hold at FF (-16.2 ps) and flat setup (-113.6 ps). Traced
-  on `top-14`'s databases, the branch above those six leaves of the leg
-  hub (`clkbuf_3_3_0`) stood in the main hub: the builder's own long-wire
-  repair had set a repeater between it and its leaves, so its loads were
-  that repeater and a dummy load beside it, whose middle lay over B4, and
-  legalization put it back at the main hub's edge. The clock tree stage
-  now moves every buffer of the builder's trees to its loads, pass by pass,
-  keeps a buffer whose loads' middle lies over a bank where it is, repairs
-  long clock wires after the moves, and delays each branch below a clock's
-  shared stem to the latest branch's mean (9f62421). At placement on
-  `top-15`, the clk register tree came within one buffer of the gated
-  tree's mean (96 ps apart before); most registers arrive within 600 to
-  700 ps at placement, but one branch of clk's register tree
-  (`clkbuf_3_5_0`, 26 registers), whose loads reach east of the hub's
-  middle, arrives at 714 to 745 ps.
-  The routed figures come with `top-15`'s record.
+- The top's detailed route left 39 violations on `top-14`, all on 11
+  return nets at the south edges of B0 and B1. Nine of them rose in the
+  column of a VDD strap of M7, which pdngen had trimmed to start 3 um above
+  the banks' south edge, and turned where it began; and the global router
+  counted three M7 wires in a column over a bank, all taken by the south
+  pins. The flow now draws the M7 straps to the core's edge and gives M7
+  all four wires that the router counts (9f62421, f663ff3): `top-15`'s
+  global route has 151 overflow after 5 rounds, none over B0 and B1
+  (2,569 on `top-14`), and its detailed route ends with none after 7
+  rounds (`runs/route.rst`). A first try left the whole grid untrimmed
+  (`top-15a`), which ran the hub's M5 straps on to the banks' pin edges;
+  its detailed route stood at 499 violations and was stopped.
+- The top's ECO stage did not run on `top-15`, `top-14` or `top-13`, for
+  the session's time; `top-15`'s slack, slew and hold misses are those
+  that it would take first.
+- The top's clock tree: on `top-14` the branch above six leaves of the leg
+  hub (`clkbuf_3_3_0`) stood in the main hub, because the builder's own
+  long-wire repair had set a repeater between it and its leaves, so its
+  loads were that repeater and a dummy load beside it, whose middle lay
+  over B4, and legalization put it back at the main hub's edge. The clock
+  tree stage now moves every buffer of the builder's trees to its loads,
+  pass by pass, keeps a buffer whose loads' middle lies over a bank where
+  it is, repairs long clock wires after the moves, and delays each branch
+  below a clock's shared stem to the latest branch's mean (9f62421). On
+  `top-15`, clk registers arrive from 504.3 to 703.5 ps at SS (490.4 to
+  775.9 ps on `top-14`) and the port skew is 96.2 ps (117.8 ps). The branch
+  `clkbuf_3_5_0` (26 registers), whose loads reach east of the main hub's
+  middle, still arrives last, tck's spread grew (148.9 ps at SS against
+  110.7 ps) after its balance delayed one of its two branches, and the
+  leaf of `u_return1.bank_valid[3]` still stands far from its parent
+  (131.6 ps of clock slew at TT).
 - Global route of the top overflowed over B4 (2,134 of `top-14`'s 2,569
   overflows after 5 rounds), where the reissue bus's leg drops from
   `u_reissue_output.u_leg`, at about x 51 um in the leg hub, to the main
-  hub, and the return trunk into B5 crosses (setup -85.2 ps there). With
-  M7's full capacity, `top-15` has 135 there; the leg's join stays where
-  placement sets it. Buffers that brought B6's and B7's reissue outputs
-  down to the main hub raised the overflow to 63,577 (`top-13a`) and were
-  taken out.
-- The top's static IR drop (1.723% on VDD, 1.794% on VSS on `top-14`) is
+  hub. With M7's full capacity, `top-15` has 135 there and the detailed
+  route clears them; the worst setup path is still the return trunk that
+  crosses B4 and B5 into B7 (-63.0 ps). Buffers that brought B6's and B7's
+  reissue outputs down to the main hub raised the overflow to 63,577
+  (`top-13a`) and were taken out.
+- The top's static IR drop (1.724% on VDD, 1.794% on VSS on `top-15`) is
   over its 1.6% with the grid within M9; summed with the bank's at 1.25 times the
   draw it meets 3% (2.63% and 2.72%). M7 straps every 2.7 um would meet
   1.6% (1.495% and 1.419% on `top-12`'s routes, `ir2-K`) but take a third
@@ -195,9 +190,15 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   speaks of pad straps; the grid no longer has any. The script is an input
   of the bank's finish stage, so the comment waits for the bank's next
   rebuild.
-- A scratch clock balance step for the top's clk leaves, tried on an
+- An earlier scratch balance step for the top's clk leaves, tried on an
   earlier top's global routes, hit EST-0104 in the resizer and is not in
-  the flow.
+  the flow; the clock tree stage's branch balance (9f62421) runs at
+  placement instead.
+- Two comments in the flow name their evidence loosely and wait for the
+  top's next rebuild, since the stage stamps hash them: `flow/rmu/pdn.tcl`
+  calls the stopped run `top-15` (it is `top-15a`), and `flow/cts.tcl`
+  says that the repeater was the branch's only load (a dummy load was the
+  other).
 - The project's bump check reads each rail's lattice. The requirements'
   50 um bump pitch is taken per rail, as the plan and the layout issue give
   it, so VDD and VSS pads stand 35.4 um apart on the diagonal.
