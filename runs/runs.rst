@@ -995,3 +995,15 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``top-15-eco``
+     - rmu
+     - c425898, flow of f663ff3
+     - the ECO stage (make eco-top, 4,521 s) on top-15's routed database: 355 nets changed, 2 router violations left (shorts of two reissue leg nets with B4's edge on M6); not finished to GDS, not signed off
+     - -38.4 (extracted, SS)
+     - -254.5
+     - +6.9
+     - 
+     - 
+     - 
+     - 
+     - route.rst

@@ -154,9 +154,11 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   rounds (`runs/route.rst`). A first try left the whole grid untrimmed
   (`top-15a`), which ran the hub's M5 straps on to the banks' pin edges;
   its detailed route stood at 499 violations and was stopped.
-- The top's ECO stage did not run on `top-15`, `top-14` or `top-13`, for
-  the session's time; `top-15`'s slack, slew and hold misses are those
-  that it would take first.
+- The top's ECO stage ran on `top-15` after its sign-off (`top-15-eco`):
+  setup -63.0 ps to -38.4 ps, hold -8.2 ps to +6.9 ps and slew pins 18 to
+  10 on the extracted wires, but its detailed route left 2 shorts, two
+  reissue leg nets against B4's east edge on M6. It was not finished to
+  GDS or signed off; `signoff-top-15` is on the database without it.
 - The top's clock tree: on `top-14` the branch above six leaves of the leg
   hub (`clkbuf_3_3_0`) stood in the main hub, because the builder's own
   long-wire repair had set a repeater between it and its leaves, so its
