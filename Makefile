@@ -168,7 +168,7 @@ $(BUILD)/%/fix.odb: $(BUILD)/%/fix.hash
 gds_macros = $(if $(filter rmu,$(1)),$(CURDIR)/$(VIEWS)/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
 
 $(BUILD)/%/finish.hash: $(BUILD)/%/fix.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/fix.hash flow/finish.tcl flow/gds.sh $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
+	@flow/stamp.sh $@ $(BUILD)/$*/fix.hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
 
 # The top's layout takes the bank's GDS, which must match the released views
 $(BUILD)/rmu/finish.hash: check-views

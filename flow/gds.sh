@@ -27,8 +27,9 @@ mkdir -p "$build_dir/klayout"
     --lef-files "${lefs[@]}" \
     --reference-dir "$build_dir"
 
-# Map the pad layer, which carries the top's supply mesh above M9 and which
-# the platform's map leaves out
+# Map the pad layer, which the platform's map leaves out, so that a shape on
+# it reaches the GDS rather than being dropped; the supply grids end at M9
+# and draw nothing on it
 sed -i "s|'V9 : 95/0';|'V9 : 95/0';'Pad : 96/0';|" "$build_dir/klayout/klayout.lyt"
 grep -q "'Pad : 96/0'" "$build_dir/klayout/klayout.lyt"
 
@@ -42,4 +43,9 @@ GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name="$design" \
     -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py"
 test -s "$build_dir/final.gds"
+
+# One fixed date in the date records, so that a finish run again on the same
+# database writes the same bytes, which the top's sign-off takes for the
+# bank's signed-off GDS
+python3 "$(dirname "$0")/gds_dates.py" "$build_dir/final.gds"
 echo "gds: $build_dir/final.gds written"

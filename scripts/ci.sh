@@ -35,6 +35,9 @@ step "rmu_bank through placement and the floorplan check" make ci-flow NUM_CORES
 step "early sign-off of the placed rmu_bank" \
     signoff run signoff/rmu_bank.toml --early build/rmu_bank/place.odb --out build/signoff/ci_early_rmu_bank -j $jobs
 
+# The GDS date step on written and broken streams; it needs no build
+step "GDS date step on written and broken streams" bash tests/cases/gds_dates/run.sh
+
 # Check the top's constraints on its synthesized netlist
 step "rmu synthesis" make synth-top NUM_CORES=$jobs
 step "early sign-off of the synthesized rmu" \
