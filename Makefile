@@ -24,7 +24,7 @@ LEVELS := rmu_bank rmu
 # overwrites this list, so it goes on the command line of the synthesis make.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank eco-bank fix-bank final-bank abstract-bank check-views release-views cts-top grt-top route-top eco-top fix-top final-top synth-top place-top timing-bank timing-top \
+.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank eco-bank fix-bank swap-bank final-bank abstract-bank check-views release-views cts-top grt-top route-top eco-top fix-top swap-top final-top synth-top place-top timing-bank timing-top \
   ci-flow check-floorplan check-targets flat-sta scan-shift xprop handoff model ci pictures signoff FORCE
 
 help:
@@ -164,17 +164,29 @@ $(BUILD)/%/fix.odb: $(BUILD)/%/fix.hash
 	$(call run_stage,$*,fix,flow/route_fix.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/eco.odb TOP_ROUTING_LAYER=$(call top_layer,$*) $(call stage_views,$*))
 	@grep "^route_fix:" $(BUILD)/$*/logs/fix.log
 
+# Vt swap: where the routed level's extracted wires still miss setup, cells
+# on the failing paths go to a faster Vt of the same cell, whose pins are
+# the same, so the routes stand; with no miss the database passes on. A
+# session of its own extracts the wires first (flow/extract.tcl).
+$(BUILD)/%/swap.hash: $(BUILD)/%/fix.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/fix.hash flow/load.tcl flow/extract.tcl flow/vt_swap.tcl $(wildcard constraints/$*/*.sdc)
+
+$(BUILD)/%/swap.odb: $(BUILD)/%/swap.hash
+	$(call run_stage,$*,extract,flow/extract.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb SPEF_OUT=$(abspath $(BUILD))/$*/swap_input.spef $(call stage_views,$*))
+	$(call run_stage,$*,swap,flow/vt_swap.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb SPEF_IN=$(abspath $(BUILD))/$*/swap_input.spef SDC=constraints/$*/flow.sdc TOP_ROUTING_LAYER=$(call top_layer,$*) $(REPAIR_CORNERS) $(call stage_views,$*))
+	@grep "^vt_swap:" $(BUILD)/$*/logs/swap.log
+
 # Fill, final database, netlist, parasitics and GDS
 gds_macros = $(if $(filter rmu,$(1)),$(CURDIR)/$(VIEWS)/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
 
-$(BUILD)/%/finish.hash: $(BUILD)/%/fix.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/fix.hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
+$(BUILD)/%/finish.hash: $(BUILD)/%/swap.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/$*/swap.hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
 
 # The top's layout takes the bank's GDS, which must match the released views
 $(BUILD)/rmu/finish.hash: check-views
 
 $(BUILD)/%/final.gds: $(BUILD)/%/finish.hash
-	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb $(call stage_views,$*))
+	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/swap.odb $(call stage_views,$*))
 	@flow/gds.sh $(abspath $(BUILD))/$* $* $(call gds_macros,$*) > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/gds.log
 
@@ -209,6 +221,7 @@ grt-bank: $(BUILD)/rmu_bank/grt.odb
 route-bank: $(BUILD)/rmu_bank/route.odb
 eco-bank: $(BUILD)/rmu_bank/eco.odb
 fix-bank: $(BUILD)/rmu_bank/fix.odb
+swap-bank: $(BUILD)/rmu_bank/swap.odb
 final-bank: $(BUILD)/rmu_bank/final.gds
 abstract-bank: $(BUILD)/rmu_bank/abstract/rmu_bank.lef
 synth-top: $(BUILD)/rmu/synth/1_synth.v
@@ -219,6 +232,7 @@ grt-top: $(BUILD)/rmu/grt.odb
 route-top: $(BUILD)/rmu/route.odb
 eco-top: $(BUILD)/rmu/eco.odb
 fix-top: $(BUILD)/rmu/fix.odb
+swap-top: $(BUILD)/rmu/swap.odb
 final-top: $(BUILD)/rmu/final.gds
 
 # CI: the bank through placement, with its timing checks and the floorplan check
