@@ -167,14 +167,16 @@ $(BUILD)/%/fix.odb: $(BUILD)/%/fix.hash
 # Vt swap: where the routed level's extracted wires still miss setup, cells
 # on the failing paths go to a faster Vt of the same cell, whose pins are
 # the same, so the routes stand; with no miss the database passes on. A
-# session of its own extracts the wires first (flow/extract.tcl).
+# session of its own extracts the wires first (flow/extract.tcl), and
+# another makes the chosen swaps (flow/vt_apply.tcl).
 $(BUILD)/%/swap.hash: $(BUILD)/%/fix.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/fix.hash flow/load.tcl flow/extract.tcl flow/vt_swap.tcl $(wildcard constraints/$*/*.sdc)
+	@flow/stamp.sh $@ $(BUILD)/$*/fix.hash flow/load.tcl flow/extract.tcl flow/vt.tcl flow/vt_swap.tcl flow/vt_apply.tcl $(wildcard constraints/$*/*.sdc)
 
 $(BUILD)/%/swap.odb: $(BUILD)/%/swap.hash
 	$(call run_stage,$*,extract,flow/extract.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb SPEF_OUT=$(abspath $(BUILD))/$*/swap_input.spef $(call stage_views,$*))
 	$(call run_stage,$*,swap,flow/vt_swap.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb SPEF_IN=$(abspath $(BUILD))/$*/swap_input.spef SDC=constraints/$*/flow.sdc TOP_ROUTING_LAYER=$(call top_layer,$*) $(REPAIR_CORNERS) $(call stage_views,$*))
-	@grep "^vt_swap:" $(BUILD)/$*/logs/swap.log
+	$(call run_stage,$*,swap_apply,flow/vt_apply.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb SWAP_LIST=$(abspath $(BUILD))/$*/swap_cells.tsv $(call stage_views,$*))
+	@grep -h -E "^vt_(swap|apply):" $(BUILD)/$*/logs/swap.log $(BUILD)/$*/logs/swap_apply.log
 
 # Fill, final database, netlist, parasitics and GDS
 gds_macros = $(if $(filter rmu,$(1)),$(CURDIR)/$(VIEWS)/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)

@@ -6,7 +6,13 @@
 # extraction session wrote (SPEF_IN, flow/extract.tcl). Any change other
 # than a Vt stops the stage. A swap on the worst path of an endpoint whose
 # hold slack the swaps took below zero (or below the slack before, if it was
-# already negative) is undone. With no setup miss the database passes on.
+# already negative) is undone.
+#
+# This session chooses the swaps and writes them to swap_cells.tsv; it writes
+# no database, since the resizer took the wires off the nets of each cell
+# that it swapped (76 nets open in signoff-top-17b's LVS and extraction).
+# flow/vt_apply.tcl makes the swaps on the stage's input in a session of its
+# own. With no setup miss the list is empty and the database passes on.
 #
 # Why: the ECO times the nets that it makes or changes on estimates. On
 # top-17 it saw -35.0 ps (one output) as it repaired and read -39.3 ps on
@@ -45,22 +51,17 @@ proc figures {label} {
   return $figures
 }
 
-# The cell name without its Vt: the platform's cells end in _ASAP7_75t_L,
-# _ASAP7_75t_R or _ASAP7_75t_SL
-proc cell_base {master} {
-  if {![regexp {^(.+_ASAP7_75t)_(L|R|SL)$} [$master getName] -> base]} {
-    return ""
-  }
-  return $base
-}
+source $::env(FLOW_DIR)/vt.tcl
 
 read_wires
 lassign [figures before] wns tns hold_wns
+set list_file $build_dir/swap_cells.tsv
+set header "# Vt swaps chosen by flow/vt_swap.tcl (generated): instance, master before, master after"
 if {$wns >= 0} {
-  puts "vt_swap: no setup miss, the database passes on"
-  # file copy keeps the input's date; date the copy now, as make compares it
-  file copy -force $::env(STAGE_INPUT) $build_dir/swap.odb
-  file mtime $build_dir/swap.odb [clock seconds]
+  puts "vt_swap: no setup miss, no swap"
+  set stream [open $list_file w]
+  puts $stream $header
+  close $stream
   exit
 }
 
@@ -95,9 +96,7 @@ foreach inst [$block getInsts] {
   set old [dict get $masters [$inst getName]]
   set new [$inst getMaster]
   if {$old eq $new} continue
-  set base [cell_base $old]
-  if {$base eq "" || $base ne [cell_base $new] \
-        || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+  if {![is_vt_swap $old $new]} {
     error "vt_swap: [$inst getName] went from [$old getName] to [$new getName], not a Vt swap"
   }
   dict set swapped [$inst getName] $old
@@ -132,7 +131,12 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "vt_swap: $undone swaps undone for hold, [dict size $swapped] kept"
 
-write_db $build_dir/swap.odb
+set stream [open $list_file w]
+puts $stream $header
+foreach name [lsort [dict keys $swapped]] {
+  puts $stream "$name\t[[dict get $swapped $name] getName]\t[[[$block findInst $name] getMaster] getName]"
+}
+close $stream
 figures after
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 \
   > $build_dir/reports/swap_worst.rpt

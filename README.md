@@ -91,7 +91,7 @@ read in place. Nothing of the kit is copied into the repository.
 |---|---|
 | `make ci` | The test command: signoff's lock, design, bench, mutant and coverage checks at both levels, the bank through placement with the floorplan check, and signoff's early run on the placed bank and the synthesized top. About 25 minutes. |
 | `make place-bank`, `make place-top` | Synthesis (ORFS), floorplan, power grid, scan flop swap, and placement with scan stitching, of a level, into `build/LEVEL/`. Each stage reruns only when the content of its inputs changes. |
-| `make cts-bank`, `grt-bank`, `route-bank`, `eco-bank`, `fix-bank`, `swap-bank`, `final-bank` (and `-top`) | Clock tree with timing repair at SS and FF, global route with repair, detailed route, an ECO on the extracted routes (it repairs and routes the level again only when setup, hold, slew or load miss), a route fix (`flow/route_fix.tcl`: each net that the router left against a block's edge gets its guides moved one gcell off that edge, and the level is routed again; any other kind of violation stops the stage; with none the database passes on), a Vt swap (`flow/vt_swap.tcl`: where the extracted wires, from a session of their own in `flow/extract.tcl`, still miss setup, cells on the failing paths go to a faster Vt of the same cell, whose pins are the same, so the routes stand; a swap that takes an endpoint's hold below zero is undone; with no miss the database passes on), then fill, final database, netlist, SPEF and GDS (`build/LEVEL/final.*`). |
+| `make cts-bank`, `grt-bank`, `route-bank`, `eco-bank`, `fix-bank`, `swap-bank`, `final-bank` (and `-top`) | Clock tree with timing repair at SS and FF, global route with repair, detailed route, an ECO on the extracted routes (it repairs and routes the level again only when setup, hold, slew or load miss), a route fix (`flow/route_fix.tcl`: each net that the router left against a block's edge gets its guides moved one gcell off that edge, and the level is routed again; any other kind of violation stops the stage; with none the database passes on), a Vt swap (`flow/vt_swap.tcl`: where the extracted wires, from a session of their own in `flow/extract.tcl`, still miss setup, cells on the failing paths go to a faster Vt of the same cell, whose pins are the same, so the routes stand; a swap that takes an endpoint's hold below zero is undone; the chosen swaps, `build/LEVEL/swap_cells.tsv`, are made in a session of their own by `flow/vt_apply.tcl`, which stops if a net of a swapped cell loses any wire; with no miss the database passes on), then fill, final database, netlist, SPEF and GDS (`build/LEVEL/final.*`). |
 | `make abstract-bank` | The bank's LEF and its slow, fast and typical timing views, each corner in a session of its own, from the final bank. |
 | `make release-views`, `make check-views` | Copy the rebuilt bank's LEF and timing views into `views/rmu_bank/`, which the top's stages and its sign-off read; compare the rebuilt views with the released ones (the top's finish runs it first and stops on a difference). |
 | `make signoff` | Both levels to GDS, `signoff run` at both levels, and the project's own checks below. Hours; outside CI. |
@@ -132,7 +132,7 @@ log says so.
 | `views/rmu_bank/` | the bank's released LEF and timing views, generated files (`SOURCE.txt` names their generator and build) |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
-| `tests/cases/` | test inputs that the project writes, such as the models' counterexamples, and the scripts that run the project's checks on doctored inputs (`tests/cases/*/run.sh`; `route_fix/run.sh` needs `make place-top`) |
+| `tests/cases/` | test inputs that the project writes, such as the models' counterexamples, and the scripts that run the project's checks on doctored inputs (`tests/cases/*/run.sh`; `route_fix/run.sh` needs `make place-top`, `vt_swap/run.sh` needs `make fix-bank`) |
 
 ## Open items
 
