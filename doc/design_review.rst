@@ -182,9 +182,10 @@ First review of the plan
        and FF, ``signoff-top-cts-6`` in all four modes on the top after
        its tree, ``signoff-top-11`` in all four modes on the routed top,
        ``signoff-top-12-eco`` in all four modes on the routed top after
-       its ECO, and ``signoff-bank-11`` and ``signoff-top-16`` in all four
+       its ECO, ``signoff-bank-11`` and ``signoff-top-16`` in all four
        modes on both levels rebuilt by ``make signoff`` from an empty build
-       folder
+       folder, and ``signoff-bank-13`` and ``signoff-top-17c`` in all four
+       modes after the ECO's repair on wire estimates and the Vt swap stage
    * - R12
      - The locked cell ceilings are twice the plan. A bank far over its plan
        still passes them, yet no longer fits its slot at 54% utilization.

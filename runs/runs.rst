@@ -1127,3 +1127,111 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``trial17``
+     - rmu
+     - c425898, flow of 5be91e8 with eco.tcl edited (scratch)
+     - ECO repair on top-16's routed database, no detailed route: parasitics source detailed_routing stopped on RSZ-0074; placement: -35.0 ps (one output) and hold +8.0 ps as the resizer saw it
+     - -35.0 (estimated)
+     - -35.0
+     - +8.0
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``bank-11``
+     - rmu_bank
+     - c425898, flow of 9c0b190 to 259a7b7 on bank-10's routed database
+     - ECO again (eco.tcl changed), as on bank-10; Vt swap stage passed the database on; GDS with fixed dates, the same bytes on each finish; views equal to the released ones
+     - +3.6 (ECO extraction)
+     - 0
+     - +4.4
+     - 
+     - 
+     - 
+     - 3,828.1
+     - route.rst
+   * - ``signoff-bank-12``
+     - rmu_bank
+     - c425898, flow of 9c0b190
+     - sign-off, all checks (make signoff) on bank-11's first GDS with fixed dates: SIGNOFF PASS
+     - +0.8
+     - 0
+     - +9.0
+     - 
+     - pass
+     - 19,673
+     - 3,828.1
+     - route.rst
+   * - ``signoff-bank-13``
+     - rmu_bank
+     - c425898, flow of 81b3091
+     - sign-off, all checks (make signoff) on bank-11's GDS, the same bytes as on 259a7b7: SIGNOFF PASS, 28 groups
+     - +0.8
+     - 0
+     - +9.0
+     - 
+     - pass
+     - 19,673
+     - 3,828.1
+     - route.rst
+   * - ``top-17``
+     - rmu
+     - c425898, flow of 9c0b190 on top-16's routed database, make signoff
+     - ECO with Steiner estimates for the changed nets: 503 nets changed, 0 router violations after 8 rounds; after it -39.3 ps, TNS -246.6 ps, hold +2.9 ps, 14 slew pins; its sign-off stopped after 22 min
+     - -39.3 (ECO extraction)
+     - -246.6
+     - +2.9
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-17b``
+     - rmu
+     - c425898, flow of 81b3091
+     - sign-off, all checks, --record, on top-17 after the swap stage's first form, which lost the wires of 80 nets: SIGNOFF FAIL on routing, LVS (76 nets open) and parasitics; its figures dropped from runs/signoff.csv
+     - 
+     - 
+     - 
+     - 
+     - fail
+     - 
+     - 
+     - route.rst
+   * - ``top-17c``
+     - rmu
+     - c425898, flow of 259a7b7 on top-17's ECO database
+     - Vt swap stage: 40 cells swapped, none undone, the 80 nets of theirs keep their wires; -39.3 ps and TNS -47.0 ps on the extracted wires; finish and GDS
+     - -39.3 (swap extraction)
+     - -47.0
+     - +2.9
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-17c``
+     - rmu
+     - c425898, flow of 259a7b7
+     - sign-off, all checks, --record, on top-17c: SIGNOFF OPEN, 26 pass; open: slack, clocks, electrical, IR; routing, DRC, LVS, parasitics and levels pass
+     - -25.5 (func); output -18.9
+     - -153.7
+     - +7.4
+     - 
+     - pass
+     - 
+     - 3,990.3
+     - route.rst
+   * - ``flat-final-17c``
+     - rmu
+     - c425898, flow of 259a7b7
+     - make flat-sta on top-17c and bank-11: SS setup -44.7 ps (func, capture, mbist), shift +14.9 ps, hold +13.5 ps (SS) and -1.7 ps (FF), FF setup +105.0 ps
+     - -44.7
+     - -4,289.0
+     - -1.7 (FF)
+     - 
+     - 
+     - 
+     - 
+     - route.rst

@@ -4,19 +4,19 @@ rmu,bench_bist_window_start_ns,870.6
 rmu,bench_idle_reissue_latency_cycles,10
 rmu,bench_reissue_beats_per_cycle,1
 rmu,bench_return_beats_per_cycle,2
-rmu,cell_area_um2,3978.43
+rmu,cell_area_um2,3990.28
 rmu,core_area_um2,158617
 rmu,die_area_um2,162157
 rmu,excepted_endpoints,6200
 rmu,exceptions,18
-rmu,hold_slack_ns,0.007093
+rmu,hold_slack_ns,0.007419
 rmu,max_delays_ns,0.943
 rmu,period_ns,0.943
 rmu,power_mw,299.765
-rmu,setup_slack_ns,-0.083862
+rmu,setup_slack_ns,-0.025468
 rmu,synth_cells,13962
 rmu,timed_endpoints,54962
-rmu,wire_length_um,1.00972e+06
+rmu,wire_length_um,1.00961e+06
 rmu_bank,bench_bist_window_end_ns,3680.7
 rmu_bank,bench_bist_window_start_ns,870.6
 rmu_bank,bench_idle_reissue_latency_cycles,10

@@ -17,30 +17,31 @@ arbiter, APB registers and an IEEE 1149.1 TAP with memory BIST control.
 
 ![Routed top](runs/rmu_final.png)
 
-The design is **not signed off**. `make signoff` built both levels from an
-empty build folder (flow of 5be91e8, RTL of c425898; `runs/route.rst`,
-"top-16"). The merge bank (`bank-10`) is routed to GDS with an ECO stage
-and a route fix stage, its rebuilt views equal the released ones in
-`views/rmu_bank/`, and its whole sign-off run (`signoff-bank-11`) reads
-SIGNOFF PASS. The top (`top-16`) is routed to GDS on those views: a
-supply grid that ends on M9, each rail's bumps on a 50 um lattice of its
-own, return pins spread over each bank and the channel east of it, a
-clock tree whose buffers stand among their loads, with balanced branches
-and late leaves moved nearer the root, a timing-driven global route, and
-an ECO. Its detailed route and its ECO's end with no violation, and
-sign-off's routing, DRC, LVS and levels checks pass. Its whole sign-off
-run (`signoff-top-16`) reads SIGNOFF OPEN on slack, clocks, slew and IR
-drop, each a row of `signoff/pending`: setup -83.9 ps (func, the return
-trunk into B5 across B4, through a buffer that the ECO set while it timed
-new nets with no wire; -63.0 ps on `signoff-top-15` without the ECO),
-shift setup -1.5 ps, hold passing in every mode and corner, clk port skew
-85.2 ps, 10 slew pins, IR drop 1.724% on VDD and 1.794% on VSS against
-1.6% (estimates). The RTL is frozen at c2f2a73; c425898 changed it since,
-for the four-state check, with the reason in its commit.
+The design is **not signed off**. The merge bank (`bank-11`, flow of
+259a7b7, RTL of c425898) is routed to GDS with an ECO stage, a route fix
+stage and a Vt swap stage; its rebuilt views equal the released ones in
+`views/rmu_bank/`, and its whole sign-off run (`signoff-bank-13`) reads
+SIGNOFF PASS. The top (`top-17c`, same flow and RTL; `runs/route.rst`,
+"top-17") is routed to GDS on those views: a supply grid that ends on M9,
+each rail's bumps on a 50 um lattice of its own, return pins spread over
+each bank and the channel east of it, a clock tree whose buffers stand among
+their loads, with balanced branches and late leaves moved nearer the root,
+a timing-driven global route, an ECO that times the nets it changes on
+estimates and the rest on the extracted wires, and a Vt swap on the
+extracted wires after it. Its detailed route and its ECO's end with no
+violation, and sign-off's routing, DRC, LVS and levels checks pass. Its
+whole sign-off run (`signoff-top-17c`) reads SIGNOFF OPEN on slack, clocks,
+slew and IR drop, each a row of `signoff/pending`: setup -25.5 ps (an input
+through two hold buffers; -83.9 ps on `signoff-top-16`) and output -18.9 ps
+(`ret0_credit[7]`, a 135 um wire over B0), shift and hold passing in every
+mode and corner, clk port skew 85.3 ps, 14 slew pins, IR drop 1.724% on
+VDD and 1.794% on VSS against 1.6% (estimates). The RTL is frozen at
+c2f2a73; c425898 changed it since, for the four-state check, with the
+reason in its commit.
 
 ## Targets and results
 
-Figures of `bank-10`, `signoff-bank-11`, `top-16`, `signoff-top-16` and `flat-final-16` come from the flow of 5be91e8 and the RTL of c425898, built by `make signoff` from an empty build folder; `signoff-bank-8` and `signoff-bank-9` (flow of 3a64ba3) read the same bank figures. The bank's RTL is unchanged since ce1b1bc. Figures that cross the
+Figures of `bank-11`, `signoff-bank-13`, `top-17c`, `signoff-top-17c` and `flat-final-17c` come from the flow of 259a7b7 and the RTL of c425898 (the top's stages from its ECO onward and the bank's from its ECO onward rebuilt on `top-16`'s and `bank-10`'s routed databases, which `make signoff` built from an empty build folder on the flow of 5be91e8); `signoff-bank-8` to `signoff-bank-12` read the same bank figures. The bank's RTL is unchanged since ce1b1bc. Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -48,31 +49,31 @@ register-file macros rest on their typical-only view and are estimates.
 | Return throughput | at least 1.98 beats a cycle | 2.00 | bench `workload`, `rtl-skid-2`, RTL of c2f2a73 |
 | Reissue throughput | at least 0.99 beats a cycle | 1.00 | bench `workload`, `rtl-skid-2`, RTL of c2f2a73 |
 | Last beat to first reissue beat, uncontended | at most 12 cycles | 10 | bench `latency`, `rtl-skid-2`, RTL of c2f2a73 |
-| Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-11` |
-| Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-11` |
-| Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8`; `signoff-bank-11` passes the same checks |
-| Top setup and hold, every mode, SS and FF, extracted | 0 ps | after the ECO: func, capture and mbist SS setup -83.9 ps (the return trunk into B5, through the ECO's BUFx2 `wire12258`) and output -18.0 ps (`ret0_credit[7]`); shift setup -1.5 ps (`rst_n`); hold passes at SS, TT and FF (+7.1 ps) (open) | `signoff-top-16` |
-| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -122.4 ps (func, capture, mbist), shift -1.5 ps; hold +7.6 ps (SS) and -2.1 ps (FF, 3 endpoints); FF setup passes (open) | `flat-final-16` |
+| Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-13` |
+| Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-13` |
+| Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8`; `signoff-bank-13` passes the same checks |
+| Top setup and hold, every mode, SS and FF, extracted | 0 ps | after the ECO and Vt swap: func, capture and mbist SS setup -25.5 ps (the input `ret0_reg[0]` through two hold buffers, 12 endpoints) and output -18.9 ps (`ret0_credit[7]`); shift setup and hold pass; hold passes at SS, TT and FF (+7.4 ps) (open; -83.9 ps on `signoff-top-16`) | `signoff-top-17c` |
+| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -44.7 ps (func, capture, mbist; into the banks' input stages down to -34.7 ps), shift passes; hold +13.5 ps (SS) and -1.7 ps (FF, 3 endpoints); FF setup passes (open) | `flat-final-17c` |
 | Bank flops against the top's registers, clock arrival | balanced | -19 to +7 ps of the top's 673 ps mean | `cts-top-11` |
-| Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps; the write gate's branch arrives about 20 ps early | `check_targets` on `bank-10` (as on `bank-8`) and `clock_spread.tcl` on `bank-8` |
-| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 178.1 ps and 687.6 ps, pclk 88.2 ps and 658.6 ps, tck 122.1 ps and 396.5 ps (open; clk 199.2 ps and 703.5 ps on `top-15`) | `check_targets` on `top-16` |
+| Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps; the write gate's branch arrives about 20 ps early | `check_targets` on `bank-11` (as on `bank-8` and `bank-10`) and `clock_spread.tcl` on `bank-8` |
+| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 178.3 ps and 688.2 ps, pclk 88.2 ps and 658.1 ps, tck 122.1 ps and 397.9 ps (open; clk 178.1 ps on `top-16`, 199.2 ps on `top-15`) | `check_targets` on `top-17c` |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-8` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 13,980 synthesized | `synth-top`, RTL of c2f2a73 |
-| Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on `bank-10` |
-| Utilization of the L | cells at most 62% of the L free of banks | 66.8% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-16` |
-| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-16` |
-| SLVT share of cells | at most 35% | bank 6.1%, top 12.7% | `check_targets` on `bank-10` and `top-16` |
-| Hold buffers | under 10% of cell area | bank 6.28%, top 4.44% | `check_targets` on `bank-10` and `top-16` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-10` and `top-16` |
-| Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-11` |
-| Top routing, LVS, equivalence, RTL match | clean | 0 router violations after the route and the ECO; routing, DRC (on the windows it drew), LVS and levels pass; supply within M9; equiv and rtl pass | `signoff-top-16` |
-| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-11`, `signoff-top-16` |
+| Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on `bank-11` |
+| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-17c` |
+| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-17c` |
+| SLVT share of cells | at most 35% | bank 6.1%, top 12.8% | `check_targets` on `bank-11` and `top-17c` |
+| Hold buffers | under 10% of cell area | bank 6.28%, top 4.41% | `check_targets` on `bank-11` and `top-17c` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-11` and `top-17c` |
+| Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-13` |
+| Top routing, LVS, equivalence, RTL match | clean | 0 router violations after the route and the ECO; routing, DRC (on the windows it drew), LVS and levels pass; supply within M9; equiv and rtl pass | `signoff-top-17c` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-13`, `signoff-top-17c` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `rtl-skid-mut`, `signoff-bank-3` |
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
 | Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
-| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-16` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.724% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-11`, `signoff-top-16`, `check_targets` |
-| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-10` and `top-16` |
+| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-17c` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.724% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-13`, `signoff-top-17c`, `check_targets` |
+| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-11` and `top-17c` |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -138,27 +139,37 @@ log says so.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top's ECO stage repairs with no wire on the nets it makes or
-  changes: its log warns EST-0027 (no estimated parasitics, wire load
-  models) before `repair_design` and `repair_timing`. On `top-16` it took
-  hold from -12.6 ps to +5.5 ps and slew pins from 15 to 10, but setup from
-  -47.5 ps to -83.9 ps: a BUFx2 that it set beside the BUFx6f of a 135 um
-  return trunk net drives that net after the route, with 482 ps of slew at
-  the leg buffer. `estimate_parasitics -global_routing` ahead of the repair
-  would time every net on the global route instead (`probe16`). The stage
-  needs the extracted wires for the nets it keeps, an estimate for the nets
-  it makes, and a second extraction and repair after its route.
+- The top's ECO stage now times the nets it makes or changes on Steiner
+  estimates and keeps the extracted wires of the rest (9c0b190); on
+  `top-17` it read -39.3 ps setup, hold +2.9 ps and 14 slew pins after its
+  route (-83.9 ps, +5.5 ps and 10 on `top-16`, which repaired on wire load
+  models). The Vt swap stage after it (259a7b7) took the paths into the
+  banks from -30.3 ps to passing. Nothing yet repairs slew or hold on the
+  extracted wires after the ECO's route, and a hold buffer of the ECO on
+  the input `ret0_reg[0]` leaves that path at -25.5 ps. The bank's ECO still
+  repairs on wire load models: its result is signed off, and changing it
+  would release new views and rebuild the top.
+- The output `ret0_credit[7]` (-18.9 ps at sign-off, -44.7 ps flat) ends in
+  a 135 um wire from `place9598`, at the top of the hub, south over B0 to its
+  pin; its drivers are already the fastest Vt. A buffer at B0's north edge
+  would halve the unbuffered run (placement, not yet tried).
+- The Vt swap stage's undo for hold has not yet had a swap to undo, and its
+  apply session's wire check has stopped only on a fault of its own first
+  form (a wire length read as an object name), not on a lost wire.
+- The paths into the banks' input stages pass at the top's sign-off
+  against the bank's Liberty view but miss by up to 34.7 ps in flat timing
+  (`flat-final-17c`).
 - The route fix stage (`flow/route_fix.tcl`) routes the whole level again
   on the moved guides; in that form it has run only as a pass-through
-  (`bank-10`, `top-16`, whose routes ended clean). Its first form, which
+  (`bank-10`, `top-16`, `bank-11`, `top-17`, whose routes ended clean). Its first form, which
   routed only the moved nets, failed on `top-15-eco`'s database (`fix15`,
   DRT-1231). Its stops on any other kind of violation are tested
   (`tests/cases/route_fix`).
 - The top's clock tree: the stage moves the builder's buffers to their
   loads, balances the branches below each clock's shared stem, and moves
   leaves that arrive more than 27 ps after the median onto nearer tree
-  nets (eb094e1). On `top-16` the clk registers arrive from 509.5 to 687.6
-  ps at SS (504.3 to 703.5 ps on `top-15`) and the port skew is 85.2 ps
+  nets (eb094e1). On `top-17c` the clk registers arrive from 509.9 to 688.2
+  ps at SS (504.3 to 703.5 ps on `top-15`) and the port skew is 85.3 ps
   (96.2 ps). The earliest leaves are the copies of the return stages'
   payload clock gates, whose flops launch the return trunk; delaying them
   would cost the trunk's setup, so they are left early.
@@ -167,23 +178,21 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   164 overflows after 5 rounds (135 of 151 on `top-15`); the detailed
   route clears them. The return trunk that crosses B4 and B5 holds the
   worst setup path.
-- The top's static IR drop (1.724% on VDD, 1.794% on VSS on `top-16`, as
-  on `top-15`) is over its 1.6% with the grid within M9; summed with the
+- The top's static IR drop (1.724% on VDD, 1.794% on VSS on `top-17c`, as
+  on `top-15` and `top-16`) is over its 1.6% with the grid within M9; summed with the
   bank's at 1.25 times the draw it meets 3% (2.63% and 2.72%). M7 straps
   every 2.7 um would meet 1.6% (1.495% and 1.419% on `top-12`'s routes,
   `ir2-K`) but take a third of M7's tracks over B4 and B5, which the leg's
   crossing needs first.
-- The floorplan check fails one pin on `top-16`: `scan_in[8]` stands 16 nm
+- The floorplan check fails one pin on `top-16` and `top-17c`: `scan_in[8]` stands 16 nm
   west of B1's edge, on the free track nearest its bank pin.
-- A finish run again writes a GDS that differs from the last only in its
-  date records, and the top's `levels` check then finds no bank run on
-  it (`signoff-top-16-make`). `make signoff` signs the bank off after its
-  finish; a bank finish run again after that needs the bank's sign-off
-  again before the top's.
-- `flow/gds.sh` still maps the pad layer into the GDS, with a comment that
-  speaks of pad straps; the grid no longer has any. The script is an input
-  of the bank's finish stage, so the comment waits for the bank's next
-  rebuild.
+- `flow/gds.sh` sets the GDS's date records to one fixed date
+  (`flow/gds_dates.py`, ca93e71), so a finish run again on the same
+  database writes the same bytes (three writes of the bank's compared in
+  `bank-11`), and
+  the top's `levels` check still finds the bank's signed-off GDS. Before
+  that, a bank finish run again after the bank's sign-off left the top's
+  `levels` check without a bank run (`signoff-top-16-make`).
 - An earlier scratch balance step for the top's clk leaves, tried on an
   earlier top's global routes, hit EST-0104 in the resizer and is not in
   the flow; the clock tree stage's branch balance (9f62421) runs at
@@ -195,9 +204,9 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   top's insertion budget of 300 ps cannot hold as written (see
   `signoff/pending`).
 - `make signoff` ran from an empty build folder on a new machine (`top-16`,
-  `bank-10`): both levels to GDS, both sign-offs and the project's checks,
-  10 steps passed and 5 failed (the top's sign-off, both levels' clock
-  targets, the top's floorplan check and flat timing; see
-  `runs/route.rst`). Its first stages, to the bank's detailed route and the
-  top's global route, were made by `make abstract-bank` and `make -o
-  check-views final-top` just before and found done by their stamps.
+  `bank-10`, flow of 5be91e8): both levels to GDS, both sign-offs and the
+  project's checks, 10 steps passed and 5 failed (see `runs/route.rst`).
+  `top-17c` and `bank-11` were rebuilt on those routed databases from the
+  ECO onward: `make signoff` to both levels' GDS, then the top's sign-off
+  (with `--record`) and the project's checks run by hand in the same order
+  once the swap stage had been changed (`runs/route.rst`, "top-17").
