@@ -8,8 +8,31 @@ set block [ord::get_db_block]
 set top_layer $::env(TOP_ROUTING_LAYER)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 file mkdir $build_dir/reports
+
+# The global router's layers. At the top, as the global route stage sets them
+# (flow/global_route.tcl, which keeps its own copy of these lines until its
+# next change, so as not to rebuild the top from global route): a quarter of
+# each layer's tracks left to the detailed router, and the layer above the
+# top routing layer named as the global router's top with no tracks, so
+# that the top routing layer keeps its tracks over the banks. Set to the top
+# routing layer alone, the global router gives M7 no track over a bank, and
+# top-17's ECO routed each net that it changed across a bank around the
+# bank, on M2 to M6 through the channels and along the core's south edge:
+# the input ret1_data[142] had 128 um of M7 before the ECO, and about 190 um
+# of M2 to M6 and none of M7 after it; 7 of signoff-top-17d's 10 slew pins
+# are on such nets. The detailed router is then held to the top routing
+# layer again. The bank keeps the layers of the ECO that its released views
+# come from.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+if {[$block getName] eq "rmu"} {
+  set tech [ord::get_db_tech]
+  set above [[$tech findRoutingLayer [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]] getName]
+  set_routing_layers -signal M2-$above -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  set_global_routing_layer_adjustment $above 1.0
+  set_global_routing_layer_adjustment $top_layer 0.0
+}
 
 # Free the test strap at the top, as placement does for its repair, so that
 # the ECO also sees the reset pins' paths through the synchronizers' bypass,
@@ -142,6 +165,7 @@ puts "eco: $changed nets changed"
 remove_signal_wires $block
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/congestion_eco.rpt
 global_connect
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 set end_iteration [expr {[$block getName] eq "rmu" ? 20 : 64}]
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter $end_iteration -verbose 1
