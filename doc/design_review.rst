@@ -68,9 +68,13 @@ First review of the plan
        (``signoff-top-15``). ``top-16``, with a timing-driven global route,
        read 164 overflows, 136 over B4, and none after 7 rounds of its
        detailed route and 8 of its ECO's; routing, DRC and LVS pass
-       (``signoff-top-16``). The overflow over B4 stays, and the return
-       trunk that crosses B4 and B5 holds the worst setup path. R2 stays
-       open.
+       (``signoff-top-16``). The ECO's route now uses the global route
+       stage's layers, with M7 open over the banks (``top-18``: none after
+       8 rounds; routing, DRC and LVS pass in ``signoff-top-18``); before,
+       it took the nets it changed round the banks. The overflow over B4
+       stays, and nets that the global route sent round a bank for want
+       of M7 over it hold the last setup miss (``ret0_credit[7]``) and the
+       last slew pin (``signoff-top-18``). R2 stays open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one
@@ -184,8 +188,11 @@ First review of the plan
        ``signoff-top-12-eco`` in all four modes on the routed top after
        its ECO, ``signoff-bank-11`` and ``signoff-top-16`` in all four
        modes on both levels rebuilt by ``make signoff`` from an empty build
-       folder, and ``signoff-bank-13`` and ``signoff-top-17c`` in all four
-       modes after the ECO's repair on wire estimates and the Vt swap stage
+       folder, ``signoff-bank-13`` and ``signoff-top-17c`` in all four
+       modes after the ECO's repair on wire estimates and the Vt swap stage,
+       and ``signoff-top-17d`` and ``signoff-top-18`` in all four modes
+       after the Vt swap's second form and the ECO's route on the global
+       route stage's layers
    * - R12
      - The locked cell ceilings are twice the plan. A bank far over its plan
        still passes them, yet no longer fits its slot at 54% utilization.

@@ -1235,3 +1235,75 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - route.rst
+   * - ``top-17d``
+     - rmu
+     - c425898, flow of caa4cf3 on top-17's ECO database
+     - Vt swap stage, second form: 175 cells by the resizer, 17 hold buffers and 7 slew drivers swapped, none undone, the 400 nets of theirs keep their wires; TNS -39.3 ps on the extracted wires (the output alone), 10 slew pins; finish and GDS
+     - -39.3 (swap extraction)
+     - -39.3
+     - +2.9
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-17d``
+     - rmu
+     - c425898, flow of caa4cf3
+     - sign-off, all checks, --record (its csv figures discarded), on top-17d: SIGNOFF OPEN, 26 pass; open: slack (output alone), clocks, electrical (10 slew pins), IR
+     - output -18.9
+     - -18.9
+     - pass
+     - 
+     - pass
+     - 
+     - 3,990.3
+     - route.rst
+   * - ``flat-final-17d``
+     - rmu
+     - c425898, flow of caa4cf3
+     - make flat-sta on top-17d and bank-11: SS setup -44.7 ps (func, capture, mbist), shift +32.5 ps, hold +13.5 ps (SS) and -1.7 ps (FF), FF setup +105.0 ps
+     - -44.7
+     - -1,013.7
+     - -1.7 (FF)
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``top-18``
+     - rmu
+     - c425898, flow of b4515bc on top-16's routed database
+     - ECO with the global route stage's layers (M7 over the banks), 503 nets changed, 0 router violations after 8 rounds; Vt swap: 149 cells; -30.6 ps (the output alone) and 1 slew pin on the extracted wires; finish and GDS
+     - -30.6 (swap extraction)
+     - -30.6
+     - +5.0
+     - 
+     - 
+     - 
+     - 
+     - route.rst
+   * - ``signoff-top-18``
+     - rmu
+     - c425898, flow of b4515bc
+     - sign-off, all checks, --record, on top-18: SIGNOFF OPEN, 26 pass; open: slack (output -9.7 ps alone), electrical (1 slew pin), clocks, IR; routing, DRC, LVS, parasitics and levels pass
+     - output -9.7
+     - -9.7
+     - +7.9
+     - 
+     - pass
+     - 
+     - 3,990.3
+     - route.rst
+   * - ``flat-final-18``
+     - rmu
+     - c425898, flow of b4515bc
+     - make flat-sta on top-18 and bank-11: SS setup -34.7 ps (func, capture, mbist), shift +31.4 ps, hold +12.6 ps (SS) and -2.4 ps (FF), FF setup +115.8 ps
+     - -34.7
+     - -1,158.9
+     - -2.4 (FF)
+     - 
+     - 
+     - 
+     - 
+     - route.rst

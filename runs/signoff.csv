@@ -9,14 +9,14 @@ rmu,core_area_um2,158617
 rmu,die_area_um2,162157
 rmu,excepted_endpoints,6200
 rmu,exceptions,18
-rmu,hold_slack_ns,0.007419
+rmu,hold_slack_ns,0.007927
 rmu,max_delays_ns,0.943
 rmu,period_ns,0.943
-rmu,power_mw,299.765
-rmu,setup_slack_ns,-0.025468
+rmu,power_mw,299.769
+rmu,setup_slack_ns,-0.009672
 rmu,synth_cells,13962
 rmu,timed_endpoints,54962
-rmu,wire_length_um,1.00961e+06
+rmu,wire_length_um,1.00659e+06
 rmu_bank,bench_bist_window_end_ns,3680.7
 rmu_bank,bench_bist_window_start_ns,870.6
 rmu_bank,bench_idle_reissue_latency_cycles,10

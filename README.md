@@ -21,27 +21,28 @@ The design is **not signed off**. The merge bank (`bank-11`, flow of
 259a7b7, RTL of c425898) is routed to GDS with an ECO stage, a route fix
 stage and a Vt swap stage; its rebuilt views equal the released ones in
 `views/rmu_bank/`, and its whole sign-off run (`signoff-bank-13`) reads
-SIGNOFF PASS. The top (`top-17c`, same flow and RTL; `runs/route.rst`,
-"top-17") is routed to GDS on those views: a supply grid that ends on M9,
-each rail's bumps on a 50 um lattice of its own, return pins spread over
-each bank and the channel east of it, a clock tree whose buffers stand among
-their loads, with balanced branches and late leaves moved nearer the root,
-a timing-driven global route, an ECO that times the nets it changes on
-estimates and the rest on the extracted wires, and a Vt swap on the
-extracted wires after it. Its detailed route and its ECO's end with no
+SIGNOFF PASS. The top (`top-18`, flow of b4515bc, same RTL; `runs/route.rst`,
+"top-17d and top-18") is routed to GDS on those views: a supply grid that
+ends on M9, each rail's bumps on a 50 um lattice of its own, return pins
+spread over each bank and the channel east of it, a clock tree whose
+buffers stand among their loads, with balanced branches and late leaves
+moved nearer the root, a timing-driven global route, an ECO that times the
+nets it changes on estimates and the rest on the extracted wires, with the
+global route stage's layers, and a Vt swap on the extracted wires after it
+for setup and slew. Its detailed route and its ECO's end with no
 violation, and sign-off's routing, DRC, LVS and levels checks pass. Its
-whole sign-off run (`signoff-top-17c`) reads SIGNOFF OPEN on slack, clocks,
-slew and IR drop, each a row of `signoff/pending`: setup -25.5 ps (an input
-through two hold buffers; -83.9 ps on `signoff-top-16`) and output -18.9 ps
-(`ret0_credit[7]`, a 135 um wire over B0), shift and hold passing in every
-mode and corner, clk port skew 85.3 ps, 14 slew pins, IR drop 1.724% on
-VDD and 1.794% on VSS against 1.6% (estimates). The RTL is frozen at
+whole sign-off run (`signoff-top-18`) reads SIGNOFF OPEN on slack, clocks,
+slew and IR drop, each a row of `signoff/pending`: output setup -9.7 ps
+(`ret0_credit[7]`, whose net runs round B0 on M2 and M3), every other
+setup and hold check passing in every mode and corner, one slew pin at
+329.8 ps against 320 ps, clk port skew 85.4 ps, IR drop 1.724% on VDD and
+1.794% on VSS against 1.6% (estimates). The RTL is frozen at
 c2f2a73; c425898 changed it since, for the four-state check, with the
 reason in its commit.
 
 ## Targets and results
 
-Figures of `bank-11`, `signoff-bank-13`, `top-17c`, `signoff-top-17c` and `flat-final-17c` come from the flow of 259a7b7 and the RTL of c425898 (the top's stages from its ECO onward and the bank's from its ECO onward rebuilt on `top-16`'s and `bank-10`'s routed databases, which `make signoff` built from an empty build folder on the flow of 5be91e8); `signoff-bank-8` to `signoff-bank-12` read the same bank figures. The bank's RTL is unchanged since ce1b1bc. Figures that cross the
+Figures of `top-18`, `signoff-top-18` and `flat-final-18` come from the flow of b4515bc and the RTL of c425898 (the top's stages from its ECO onward rebuilt on `top-16`'s routed database, which `make signoff` built from an empty build folder on the flow of 5be91e8); those of `bank-11` and `signoff-bank-13` from the flow of 259a7b7 (the bank's stages from its ECO onward rebuilt on `bank-10`'s routed database), whose bank the flow of b4515bc rebuilds byte for byte; `signoff-bank-8` to `signoff-bank-12` read the same bank figures. The bank's RTL is unchanged since ce1b1bc. Figures that cross the
 register-file macros rest on their typical-only view and are estimates.
 
 | Target | Specification | Result | Run, commit |
@@ -52,28 +53,29 @@ register-file macros rest on their typical-only view and are estimates.
 | Bank setup, every mode, SS and FF, extracted | 0 ps | +0.8 ps (SS) | `signoff-bank-13` |
 | Bank hold, every mode, SS and FF, extracted | 0 ps | +9.0 ps (FF) | `signoff-bank-13` |
 | Bank slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | slew at most 290.5 ps (SS); clock slew passes | `signoff-bank-8`; `signoff-bank-13` passes the same checks |
-| Top setup and hold, every mode, SS and FF, extracted | 0 ps | after the ECO and Vt swap: func, capture and mbist SS setup -25.5 ps (the input `ret0_reg[0]` through two hold buffers, 12 endpoints) and output -18.9 ps (`ret0_credit[7]`); shift setup and hold pass; hold passes at SS, TT and FF (+7.4 ps) (open; -83.9 ps on `signoff-top-16`) | `signoff-top-17c` |
-| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -44.7 ps (func, capture, mbist; into the banks' input stages down to -34.7 ps), shift passes; hold +13.5 ps (SS) and -1.7 ps (FF, 3 endpoints); FF setup passes (open) | `flat-final-17c` |
+| Top setup and hold, every mode, SS and FF, extracted | 0 ps | after the ECO and Vt swap: output setup -9.7 ps on `ret0_credit[7]` in func, capture and mbist at SS (open); every other setup and hold check passes; hold +7.9 ps (-25.5 ps and output -18.9 ps on `signoff-top-17c`, -83.9 ps on `signoff-top-16`) | `signoff-top-18` |
+| Top slew and clock slew | Liberty's 320 ps; 60 ps at clock pins (TT) | one pin at 329.8 ps (SS), `scan_enable_tree_2_1/A` (open; 14 pins on `signoff-top-17c`); clock slew 107.2 ps at TT on `u_tap.dr_shift[111]` (open) | `signoff-top-18` |
+| Flat timing, both levels' final netlists and SPEFs | 0 ps | SS setup -34.7 ps (func, capture, mbist; the output `ret0_credit[7]`, then the banks' input stages down to -26.4 ps), shift passes; hold +12.6 ps (SS) and -2.4 ps (FF, 3 endpoints); FF setup passes (open) | `flat-final-18` |
 | Bank flops against the top's registers, clock arrival | balanced | -19 to +7 ps of the top's 673 ps mean | `cts-top-11` |
 | Bank clock skew and insertion, SS | 30 ps and 300 ps (project budget) | 35.0 ps (open; 32.5 ps at FF) and 287.0 ps; the write gate's branch arrives about 20 ps early | `check_targets` on `bank-11` (as on `bank-8` and `bank-10`) and `clock_spread.tcl` on `bank-8` |
-| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 178.3 ps and 688.2 ps, pclk 88.2 ps and 658.1 ps, tck 122.1 ps and 397.9 ps (open; clk 178.1 ps on `top-16`, 199.2 ps on `top-15`) | `check_targets` on `top-17c` |
+| Top clock skew and insertion, SS | 30 ps and 300 ps (project budget) | clk 178.7 ps and 688.5 ps, pclk 88.4 ps and 658.8 ps, tck 121.2 ps and 395.5 ps (open; clk 178.1 ps on `top-16`, 199.2 ps on `top-15`) | `check_targets` on `top-18` |
 | Cells of one bank | about 22,000 (limit 44,000) | 19,673 logic cells in the final netlist | `signoff-bank-8` |
 | Cells of the top's own logic | about 17,000 (limit 34,000) | 13,980 synthesized | `synth-top`, RTL of c2f2a73 |
 | Bank utilization | 54% at the floorplan, at most 60% routed | 59.2% routed | `check_targets` on `bank-11` |
-| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-17c` |
-| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-17c` |
-| SLVT share of cells | at most 35% | bank 6.1%, top 12.8% | `check_targets` on `bank-11` and `top-17c` |
-| Hold buffers | under 10% of cell area | bank 6.28%, top 4.41% | `check_targets` on `bank-11` and `top-17c` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-11` and `top-17c` |
+| Utilization of the L | cells at most 62% of the L free of banks | 66.9% of the L with the banks; cells fill 9.8% of the part free of banks | `check_targets` on `top-18` |
+| Channels between banks | at most 10 um | 9.70 um (five channels; the two hubs are not channels) | `check_targets` on `top-18` |
+| SLVT share of cells | at most 35% | bank 6.1%, top 13.2% | `check_targets` on `bank-11` and `top-18` |
+| Hold buffers | under 10% of cell area | bank 6.28%, top 4.41% | `check_targets` on `bank-11` and `top-18` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860 with two lockup latches, chain 3 ending on a clk flop; the shift simulation passes through the bank's 4 chains and all 36 chains of the final top with the final banks | `check_targets`, `make scan-shift` on `bank-11` and `top-18` |
 | Bank routing, DRC, LVS, equivalence, RTL match | clean | 0 router violations, DRC and LVS pass, equiv and rtl pass | `signoff-bank-13` |
-| Top routing, LVS, equivalence, RTL match | clean | 0 router violations after the route and the ECO; routing, DRC (on the windows it drew), LVS and levels pass; supply within M9; equiv and rtl pass | `signoff-top-17c` |
-| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-13`, `signoff-top-17c` |
+| Top routing, LVS, equivalence, RTL match | clean | 0 router violations after the route and the ECO; routing, DRC (on the windows it drew), LVS and levels pass; supply within M9; equiv and rtl pass | `signoff-top-18` |
+| Gate-level bench and BIST with a corrupted cell | pass on both netlists | bank: 24 of 24; final top: 24 of 24 | `signoff-bank-13`, `signoff-top-18` |
 | Coverage | 90% lines and branches | 100% and 100% at both levels | `rtl-skid-mut`, `signoff-bank-3` |
 | Mutants | 26 of 30 and 14 of 20 | top passes (one survivor); bank 29 of 30 and 18 of 20 | `rtl-skid-mut`, `signoff-bank-3` |
 | Bank power on the BIST workload | | 36.9 mW, 31.5 mW of it in the macros (estimate) | `signoff-bank-8` |
-| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-17c` |
-| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.724% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-13`, `signoff-top-17c`, `check_targets` |
-| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-11` and `top-17c` |
+| Top power on the BIST workload | | 299.8 mW with each bank at its own 36.88 mW (estimate) | `signoff-top-18` |
+| Static IR drop at the BIST draw | bank 0.8%, top 1.6% | bank 0.38% on VDD and VSS; top 1.724% on VDD and 1.794% on VSS (open); summed at 1.25 times, 2.63% and 2.72% against 3% (pass); estimates | `signoff-bank-13`, `signoff-top-18`, `check_targets` |
+| Four-state reset | no control output unknown | bank passes on its final netlist (20 outputs); the final top passes with the final banks (14 outputs) | `make xprop` on `bank-11` and `top-18` |
 
 `runs/route.rst` and `runs/signoff.rst` record these runs, and
 `runs/runs.rst` lists every run.
@@ -92,7 +94,7 @@ read in place. Nothing of the kit is copied into the repository.
 |---|---|
 | `make ci` | The test command: signoff's lock, design, bench, mutant and coverage checks at both levels, the bank through placement with the floorplan check, and signoff's early run on the placed bank and the synthesized top. About 25 minutes. |
 | `make place-bank`, `make place-top` | Synthesis (ORFS), floorplan, power grid, scan flop swap, and placement with scan stitching, of a level, into `build/LEVEL/`. Each stage reruns only when the content of its inputs changes. |
-| `make cts-bank`, `grt-bank`, `route-bank`, `eco-bank`, `fix-bank`, `swap-bank`, `final-bank` (and `-top`) | Clock tree with timing repair at SS and FF, global route with repair, detailed route, an ECO on the extracted routes (it repairs and routes the level again only when setup, hold, slew or load miss), a route fix (`flow/route_fix.tcl`: each net that the router left against a block's edge gets its guides moved one gcell off that edge, and the level is routed again; any other kind of violation stops the stage; with none the database passes on), a Vt swap (`flow/vt_swap.tcl`: where the extracted wires, from a session of their own in `flow/extract.tcl`, still miss setup, cells on the failing paths go to a faster Vt of the same cell, whose pins are the same, so the routes stand; a swap that takes an endpoint's hold below zero is undone; the chosen swaps, `build/LEVEL/swap_cells.tsv`, are made in a session of their own by `flow/vt_apply.tcl`, which stops if a net of a swapped cell loses any wire; with no miss the database passes on), then fill, final database, netlist, SPEF and GDS (`build/LEVEL/final.*`). |
+| `make cts-bank`, `grt-bank`, `route-bank`, `eco-bank`, `fix-bank`, `swap-bank`, `final-bank` (and `-top`) | Clock tree with timing repair at SS and FF, global route with repair, detailed route, an ECO on the extracted routes (it repairs and routes the level again only when setup, hold, slew or load miss), a route fix (`flow/route_fix.tcl`: each net that the router left against a block's edge gets its guides moved one gcell off that edge, and the level is routed again; any other kind of violation stops the stage; with none the database passes on), a Vt swap (`flow/vt_swap.tcl`: where the extracted wires, from a session of their own in `flow/extract.tcl`, still miss setup (at the top by less than a 25 ps margin) or a slew limit, cells on the failing paths, hold buffers on them included, and the drivers of the slew pins go to a faster Vt of the same cell, whose pins are the same, so the routes stand; a swap that takes an endpoint's hold below 8 ps, or below its slack before, is undone; the chosen swaps, `build/LEVEL/swap_cells.tsv`, are made in a session of their own by `flow/vt_apply.tcl`, which stops if a net of a swapped cell loses any wire; with no miss the database passes on), then fill, final database, netlist, SPEF and GDS (`build/LEVEL/final.*`). |
 | `make abstract-bank` | The bank's LEF and its slow, fast and typical timing views, each corner in a session of its own, from the final bank. |
 | `make release-views`, `make check-views` | Copy the rebuilt bank's LEF and timing views into `views/rmu_bank/`, which the top's stages and its sign-off read; compare the rebuilt views with the released ones (the top's finish runs it first and stops on a difference). |
 | `make signoff` | Both levels to GDS, `signoff run` at both levels, and the project's own checks below. Hours; outside CI. |
@@ -139,26 +141,36 @@ log says so.
 
 Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 
-- The top's ECO stage now times the nets it makes or changes on Steiner
-  estimates and keeps the extracted wires of the rest (9c0b190); on
-  `top-17` it read -39.3 ps setup, hold +2.9 ps and 14 slew pins after its
-  route (-83.9 ps, +5.5 ps and 10 on `top-16`, which repaired on wire load
-  models). The Vt swap stage after it (259a7b7) took the paths into the
-  banks from -30.3 ps to passing. Nothing yet repairs slew or hold on the
-  extracted wires after the ECO's route, and a hold buffer of the ECO on
-  the input `ret0_reg[0]` leaves that path at -25.5 ps. The bank's ECO still
-  repairs on wire load models: its result is signed off, and changing it
-  would release new views and rebuild the top.
-- The output `ret0_credit[7]` (-18.9 ps at sign-off, -44.7 ps flat) ends in
-  a 135 um wire from `place9598`, at the top of the hub, south over B0 to its
-  pin; its drivers are already the fastest Vt. A buffer at B0's north edge
-  would halve the unbuffered run (placement, not yet tried).
-- The Vt swap stage's undo for hold has not yet had a swap to undo, and its
+- The top's ECO stage times the nets it makes or changes on Steiner
+  estimates and keeps the extracted wires of the rest (9c0b190), and now
+  routes with the global route stage's layers (b4515bc): with M7 alone as
+  the global router's top, M7 had no track over a bank and the ECO routed
+  each net it changed across a bank round the bank, which carried 7 of
+  `signoff-top-17d`'s 10 slew pins. On `top-18` it read -30.6 ps setup
+  (the output alone after the Vt swap), hold +5.0 ps and 5 slew pins after
+  its route (-39.3 ps, +2.9 ps and 14 on `top-17`). The Vt swap stage
+  (caa4cf3) works to a 25 ps setup margin at the top, also takes hold
+  buffers on failing paths and the drivers of slew pins to Vt SL, and
+  undoes any swap that costs hold below 8 ps. Nothing else repairs slew or
+  hold on the extracted wires after the ECO's route. The bank's ECO still
+  repairs on wire load models with its own layers: its result is signed
+  off, and changing it would release new views and rebuild the top.
+- The output `ret0_credit[7]` (-9.7 ps at sign-off, -34.7 ps flat) and the
+  slew pin `scan_enable_tree_2_1/A` are on nets that the global route stage
+  sent round a bank, where M7 over the bank was full: `ret0_credit[7]`'s
+  runs 135 um of M3 down the core's west edge and 58 um of M2 along its
+  south edge to its pin under B0. In `top-18`, 101 of the 6,717 nets that
+  span 40 um or more run over 1.3 times their span plus 20 um (a scratch
+  count from the routed wires). The drivers are already of Vt SL; the cure is in the
+  global route stage (M7 over the banks) or a buffer at B0's north edge,
+  not yet tried.
+- The Vt swap stage's undo for hold has not yet had a swap to undo (0 in
+  `top-17d` and `top-18`), and its
   apply session's wire check has stopped only on a fault of its own first
   form (a wire length read as an object name), not on a lost wire.
 - The paths into the banks' input stages pass at the top's sign-off
-  against the bank's Liberty view but miss by up to 34.7 ps in flat timing
-  (`flat-final-17c`).
+  against the bank's Liberty view but miss by up to 26.4 ps in flat timing
+  (`flat-final-18`; 34.7 ps on `flat-final-17c`).
 - The route fix stage (`flow/route_fix.tcl`) routes the whole level again
   on the moved guides; in that form it has run only as a pass-through
   (`bank-10`, `top-16`, `bank-11`, `top-17`, whose routes ended clean). Its first form, which
@@ -168,7 +180,7 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
 - The top's clock tree: the stage moves the builder's buffers to their
   loads, balances the branches below each clock's shared stem, and moves
   leaves that arrive more than 27 ps after the median onto nearer tree
-  nets (eb094e1). On `top-17c` the clk registers arrive from 509.9 to 688.2
+  nets (eb094e1). On `top-18` the clk registers arrive from 509.7 to 688.5
   ps at SS (504.3 to 703.5 ps on `top-15`) and the port skew is 85.3 ps
   (96.2 ps). The earliest leaves are the copies of the return stages'
   payload clock gates, whose flops launch the return trunk; delaying them
@@ -178,13 +190,13 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   164 overflows after 5 rounds (135 of 151 on `top-15`); the detailed
   route clears them. The return trunk that crosses B4 and B5 holds the
   worst setup path.
-- The top's static IR drop (1.724% on VDD, 1.794% on VSS on `top-17c`, as
+- The top's static IR drop (1.724% on VDD, 1.794% on VSS on `top-18`, as
   on `top-15` and `top-16`) is over its 1.6% with the grid within M9; summed with the
   bank's at 1.25 times the draw it meets 3% (2.63% and 2.72%). M7 straps
   every 2.7 um would meet 1.6% (1.495% and 1.419% on `top-12`'s routes,
   `ir2-K`) but take a third of M7's tracks over B4 and B5, which the leg's
   crossing needs first.
-- The floorplan check fails one pin on `top-16` and `top-17c`: `scan_in[8]` stands 16 nm
+- The floorplan check fails one pin on `top-16` to `top-18`: `scan_in[8]` stands 16 nm
   west of B1's edge, on the free track nearest its bank pin.
 - `flow/gds.sh` sets the GDS's date records to one fixed date
   (`flow/gds_dates.py`, ca93e71), so a finish run again on the same
@@ -210,3 +222,9 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   ECO onward: `make signoff` to both levels' GDS, then the top's sign-off
   (with `--record`) and the project's checks run by hand in the same order
   once the swap stage had been changed (`runs/route.rst`, "top-17").
+  `top-18` was rebuilt from the same routed database by `make eco-top` and
+  `make final-top` (the bank's stages from its ECO onward ran again and
+  gave the same bytes), and its sign-off and checks were run by hand in the
+  same order (`runs/route.rst`, "top-17d and top-18"). `make signoff` has
+  not run end to end on the flow of b4515bc; a run from a clean clone of
+  caa4cf3 was stopped in its route stages to free memory for `top-18`.
