@@ -72,9 +72,10 @@ First review of the plan
        stage's layers, with M7 open over the banks (``top-18``: none after
        8 rounds; routing, DRC and LVS pass in ``signoff-top-18``); before,
        it took the nets it changed round the banks. The overflow over B4
-       stays, and nets that the global route sent round a bank for want
-       of M7 over it hold the last setup miss (``ret0_credit[7]``) and the
-       last slew pin (``signoff-top-18``). R2 stays open.
+       stays, and nets that the global route routed well over their span
+       hold the last setup miss (``ret0_credit[7]``, up the core's west
+       edge on M3 though M7 over B0 had free tracks) and the last slew pin
+       (``signoff-top-18``). R2 stays open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros
        alone draw 1.09 W/mm2 over a bank, which gives about 3.7% drop with one

@@ -33,7 +33,7 @@ for setup and slew. Its detailed route and its ECO's end with no
 violation, and sign-off's routing, DRC, LVS and levels checks pass. Its
 whole sign-off run (`signoff-top-18`) reads SIGNOFF OPEN on slack, clocks,
 slew and IR drop, each a row of `signoff/pending`: output setup -9.7 ps
-(`ret0_credit[7]`, whose net runs round B0 on M2 and M3), every other
+(`ret0_credit[7]`, whose net runs up the core's west edge on M3), every other
 setup and hold check passing in every mode and corner, one slew pin at
 329.8 ps against 320 ps, clk port skew 85.4 ps, IR drop 1.724% on VDD and
 1.794% on VSS against 1.6% (estimates). The RTL is frozen at
@@ -157,13 +157,15 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   off, and changing it would release new views and rebuild the top.
 - The output `ret0_credit[7]` (-9.7 ps at sign-off, -34.7 ps flat) and the
   slew pin `scan_enable_tree_2_1/A` are on nets that the global route stage
-  sent round a bank, where M7 over the bank was full: `ret0_credit[7]`'s
-  runs 135 um of M3 down the core's west edge and 58 um of M2 along its
-  south edge to its pin under B0. In `top-18`, 101 of the 6,717 nets that
-  span 40 um or more run over 1.3 times their span plus 20 um (a scratch
-  count from the routed wires). The drivers are already of Vt SL; the cure is in the
-  global route stage (M7 over the banks) or a buffer at B0's north edge,
-  not yet tried.
+  routed well over their span: `ret0_credit[7]`'s runs 135 um of M3 up the
+  core's west edge and 58 um of M2 along its south edge to its pin under
+  B0, though M7 over B0 had free tracks in the pin's column (1 guide of the
+  four the global router counts, in `top-16`'s route.guide); why is not
+  yet known. `net9821` runs 227 um for a 144 um span. In `top-18`, 101 of
+  the 6,717 nets that span 40 um or more run over 1.3 times their span
+  plus 20 um (a scratch count from the routed wires). The drivers are
+  already of Vt SL; the cure is in the global route stage or a buffer at
+  B0's north edge, not yet tried.
 - The Vt swap stage's undo for hold has not yet had a swap to undo (0 in
   `top-17d` and `top-18`), and its
   apply session's wire check has stopped only on a fault of its own first
