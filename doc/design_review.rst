@@ -74,7 +74,7 @@ First review of the plan
        it took the nets it changed round the banks. The overflow over B4
        stays, and nets that the global route routed well over their span
        hold the last setup miss (``ret0_credit[7]``, up the core's west
-       edge on M3 though M7 over B0 had free tracks) and the last slew pin
+       edge on M3) and the last slew pin
        (``signoff-top-18``). R2 stays open.
    * - R3
      - On a 50 um checkerboard, same-rail bumps are 70.7 um apart. The macros

@@ -159,9 +159,9 @@ Every miss of a sign-off run is a row of `signoff/pending`. Beyond those:
   slew pin `scan_enable_tree_2_1/A` are on nets that the global route stage
   routed well over their span: `ret0_credit[7]`'s runs 135 um of M3 up the
   core's west edge and 58 um of M2 along its south edge to its pin under
-  B0, though M7 over B0 had free tracks in the pin's column (1 guide of the
-  four the global router counts, in `top-16`'s route.guide); why is not
-  yet known. `net9821` runs 227 um for a 144 um span. In `top-18`, 101 of
+  B0; its pin's gcell column over B0 holds 1 M7 guide in `top-16`'s
+  route.guide and borders an M7 strap, and its capacity was not read, so
+  why the router took M3 is not yet known. `net9821` runs 227 um for a 144 um span. In `top-18`, 101 of
   the 6,717 nets that span 40 um or more run over 1.3 times their span
   plus 20 um (a scratch count from the routed wires). The drivers are
   already of Vt SL; the cure is in the global route stage or a buffer at
