@@ -31,6 +31,8 @@ module rmu_apb (
   } state_t;
 
   state_t state;
+  logic   core_up;
+  logic   ready;
   logic   acknowledge_synced;
   logic [31:0] read_word;
   logic   access;
@@ -58,22 +60,28 @@ module rmu_apb (
                         || (paddr[11:7] == 5'b00010 && paddr[3:2] != 2'b11 && paddr[1:0] == 2'b00);
   assign bad_access   = !(is_id || is_writable || is_read_only) || (pwrite && (is_id || is_read_only));
 
+  // One flop reads the core reset flag, which falls without regard to pclk,
+  // so that the response, the state and the data all take one decision
+  always_ff @(posedge pclk) begin
+    core_up <= core_ready;
+  end
+
   // Answer at once, or forward to the core while it is out of reset
-  assign access        = psel && penable && !pready;
-  assign start_request = state == IDLE && access && !bad_access && !is_id && core_ready;
+  assign access        = psel && penable && !ready;
+  assign start_request = state == IDLE && access && !bad_access && !is_id && core_up;
   assign respond_now   = state == IDLE && access && !start_request;
   assign respond_error = bad_access || !is_id;
-  assign abort         = state == WAIT_ACKNOWLEDGE && !core_ready;
-  assign complete      = state == WAIT_ACKNOWLEDGE && core_ready && acknowledge_synced;
+  assign abort         = state == WAIT_ACKNOWLEDGE && !core_up;
+  assign complete      = state == WAIT_ACKNOWLEDGE && core_up && acknowledge_synced;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       state   <= WAIT_RELEASE;
       request <= 1'b0;
-      pready  <= 1'b0;
+      ready   <= 1'b0;
       pslverr <= 1'b0;
     end else begin
-      pready  <= respond_now || abort || complete;
+      ready   <= respond_now || abort || complete;
       pslverr <= (respond_now && respond_error) || abort;
       case (state)
         IDLE: begin
@@ -117,9 +125,11 @@ module rmu_apb (
     end
   end
 
-  // Zero the data of a failed transfer
-  // core_ready falls without regard to pclk, so at the edge where it falls
-  // pslverr and the data register may take different decisions.
-  assign prdata = pslverr ? 32'd0 : read_word;
+  // The synchronized APB reset falls with presetn, so no transfer completes at
+  // the edge after an APB reset starts
+  assign pready = ready && rst_n;
+
+  // The data register loads zero for a failed transfer
+  assign prdata = read_word;
 
 endmodule

@@ -24,6 +24,7 @@ module rmu_bist_control (
   logic [1:0] pending_cycles;
   logic       armed;
   logic       launch;
+  logic       launched;
 
   rmu_sync u_start_sync (
     .clk      (clk),
@@ -51,14 +52,26 @@ module rmu_bist_control (
     end
   end
 
-  // Keep the request pending until launch, or cancel it with start low
+  // Keep a launched request pending until the run is active and the previous
+  // run's done flags have cleared, or cancel it with start low. The status
+  // bits then change one at a time: active rises, done_all falls and only
+  // then pending falls, so no status read shows a finished run while a run
+  // starts. A new rising start is a new request, which waits for the run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
     end else if (start_rising) begin
       pending <= 1'b1;
-    end else if (!start_synced || launch) begin
+    end else if (!start_synced || (launched && !done_all)) begin
       pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start_rising || !pending) begin
+      launched <= 1'b0;
+    end else if (launch) begin
+      launched <= 1'b1;
     end
   end
 
@@ -114,5 +127,9 @@ module rmu_bist_control (
   end
 
   assign hold = pending || active;
+
+  // pending falls only while active is already high, or when start falls
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $fell(pending) |-> $past(active) || !$past(start_synced));
 
 endmodule

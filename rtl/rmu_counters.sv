@@ -118,9 +118,11 @@ module rmu_counters (
     end
   end
 
-  // Hold the read value while the acknowledge is high
+  // Hold the read value while the acknowledge is high, and through a core
+  // reset, so that the APB side's last completion before it sees the reset
+  // returns the value read before the reset
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (access && rst_n) begin
       read_data <= selected;
     end
   end

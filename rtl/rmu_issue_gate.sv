@@ -28,15 +28,20 @@ module rmu_issue_gate (
   logic [63:0] outstanding;
   logic        gate_conflict;
   logic        forward;
+  logic        accept;
 
   // Accept issues once the banks are out of reset and no BIST waits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_ready <= 1'b0;
+      accept <= 1'b0;
     end else begin
-      issue_ready <= core_ready && !hold;
+      accept <= core_ready && !hold;
     end
   end
+
+  // The synchronized reset falls with the pin, so no issue is taken at the
+  // edge after a core reset starts
+  assign issue_ready = accept && rst_n;
 
   // Capture the transfer
   always_ff @(posedge clk) begin

@@ -222,13 +222,15 @@ module rmu_reissue_output #(
     end
   end
 
-  assign reissue_valid      = out_valid;
+  // The synchronized reset falls with the pin, so no beat leaves at the edge
+  // after a core reset starts
+  assign reissue_valid      = out_valid && rst_n;
   assign reissue_warp       = out_beat.warp;
   assign reissue_reg        = out_beat.reg_index;
   assign reissue_group      = out_beat.group;
   assign reissue_lane_mask  = out_beat.lane_mask;
   assign reissue_data       = out_beat.data;
-  assign reissue_warp_ready = out_last;
+  assign reissue_warp_ready = out_last && rst_n;
 
   // Free the outstanding bit of a warp whose last beat left
   always_ff @(posedge clk) begin

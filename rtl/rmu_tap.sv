@@ -95,7 +95,9 @@ module rmu_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Latch the instruction on the falling edge in Update-IR and
+  // Test-Logic-Reset, as IEEE 1149.1 does
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -155,8 +157,9 @@ module rmu_tap (
     end
   end
 
-  // BIST start bit
-  always_ff @(posedge tck or negedge trst_n) begin
+  // BIST start bit, latched on the falling edge in Update-DR and
+  // Test-Logic-Reset
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_level <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

@@ -300,6 +300,13 @@
         model.reset();
         core_live = 1'b0;
       end
+      // No port accepts a transfer at any edge after rst_n falls
+      if (issue_valid && issue_ready) begin
+        fail("issue transferred at a clk edge after rst_n fell");
+      end
+      if (reissue_valid && reissue_ready) begin
+        fail("reissue beat transferred at a clk edge after rst_n fell");
+      end
       reset_edges++;
       reissue_held = 1'b0;
       ready_high_run = 0;

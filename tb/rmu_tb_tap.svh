@@ -63,6 +63,49 @@
     end
   end
 
+  // The TAP controller's state, followed from tap_tms on each rising edge of
+  // tck by the state diagram of IEEE 1149.1, and the cycle count of the last
+  // falling edge of tck in Update-DR
+  typedef enum logic [3:0] {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t  tap_state = TAP_RESET;
+  int unsigned update_dr_fall_cycle = 0;
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TAP_RESET;
+    end else begin
+      case (tap_state)
+        TAP_RESET:      tap_state <= tap_tms ? TAP_RESET : TAP_IDLE;
+        TAP_IDLE:       tap_state <= tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_DR:  tap_state <= tap_tms ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+        TAP_CAPTURE_DR: tap_state <= tap_tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_SHIFT_DR:   tap_state <= tap_tms ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_EXIT1_DR:   tap_state <= tap_tms ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+        TAP_PAUSE_DR:   tap_state <= tap_tms ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+        TAP_EXIT2_DR:   tap_state <= tap_tms ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+        TAP_UPDATE_DR:  tap_state <= tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_IR:  tap_state <= tap_tms ? TAP_RESET : TAP_CAPTURE_IR;
+        TAP_CAPTURE_IR: tap_state <= tap_tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_SHIFT_IR:   tap_state <= tap_tms ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_EXIT1_IR:   tap_state <= tap_tms ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+        TAP_PAUSE_IR:   tap_state <= tap_tms ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+        TAP_EXIT2_IR:   tap_state <= tap_tms ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+        default:        tap_state <= tap_tms ? TAP_SELECT_DR : TAP_IDLE;
+      endcase
+    end
+  end
+
+  always @(negedge tck) begin
+    if (trst_n && tap_state == TAP_UPDATE_DR) begin
+      update_dr_fall_cycle = cycle;
+    end
+  end
+
   function automatic tap_step_t tap_step(logic tms, logic tdi);
     tap_step_t step;
     step.tms = tms;

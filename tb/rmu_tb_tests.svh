@@ -854,12 +854,46 @@
 
   task automatic test_reset_core();
     int          accepted;
+    bit          offered;
+    int          offered_warp;
+    logic [31:0] offered_mask;
     string       bad_cycles = "";
     logic [31:0] data;
     bit          error;
     bit          aborted;
     int          edges;
     int          id;
+
+    // Core reset while an issue and a reissue beat are offered: neither is
+    // transferred at any edge after rst_n falls, which the monitor checks
+    start_random_traffic(0);
+    wait_cycles(500);
+    offered = 1'b0;
+    for (int i = 0; i < 20000 && !offered; i++) begin
+      @(negedge clk);
+      offered = issue_valid && issue_ready && reissue_valid && reissue_ready;
+    end
+    if (!offered) begin
+      fail("no cycle offered an issue and a reissue beat together before the core reset");
+    end
+    offered_warp = int'(issue_warp);
+    offered_mask = issue_mask;
+    accepted = issue_accepted[offered_warp];
+    #(random_range(450) / 1000.0 * clk_period_ns);
+    rst_n = 1'b0;
+    traffic = TRAFFIC_NONE;
+    auto_reissue = 1'b0;
+    ready_mode = READY_HIGH;
+    issue_enable = 1'b0;
+    flush_stimulus();
+    #(core_reset_ns());
+    rst_n = 1'b1;
+    note("core reset with an issue and a reissue beat offered");
+    wait_issue_ready("after core reset with transfers offered");
+    wait_accepted(offered_warp, accepted);
+    send(0, fragment(offered_warp, offered_mask, 4'hF, 1'b0, CONFLICT_NONE, "issue offered through a core reset"));
+    wait_quiet("after core reset with transfers offered");
+    check_credits("after core reset with transfers offered");
 
     // Core reset alone in mid-traffic, with an issue and an APB access waiting for its end
     start_random_traffic(10);
@@ -916,9 +950,10 @@
           rst_n = 1'b1;
         end
       join
-      // The APB side sees the core reset through two pclk flops, so only the last two cycles may finish normally
+      // The APB side reads the core reset flag in one pclk flop and decides at the next edge, so only the
+      // last three cycles may finish normally
       note($sformatf("core reset in APB cycle %0d: read ended with %08h, apb_pslverr %0d", k, data, error));
-      if (aborted || data !== 32'h0 || (!error && k + 3 <= edges)) begin
+      if (aborted || data !== 32'h0 || (!error && k + 4 <= edges)) begin
         bad_cycles = $sformatf("%s %0d", bad_cycles, k);
       end
       wait (rst_n);
@@ -1044,6 +1079,7 @@
 
   task automatic test_reset_tap();
     tap_step_t   update_steps[$];
+    bist_status_t status;
     logic [3:0]  ir;
     logic [127:0] captured;
     int          falls;
@@ -1110,7 +1146,22 @@
           fail($sformatf("BIST started after trst_n in cycle %0d of the update", k));
         end
         bist_wait_run(falls, $sformatf("trst_n in update cycle %0d", k));
-        bist_check(8'h00, 0, 0, 0, "run let through by a late trst_n");
+        if (k == 15) begin
+          // The start bit loaded on the falling edge of tck in Update-DR, 3 ns
+          // before trst_n cleared it: a request still pending is cancelled,
+          // and one that launched runs to the end
+          bist_read_status(status);
+          if (status.pending !== 1'b0 || status.active !== 1'b0) begin
+            fail($sformatf("trst_n in update cycle 15: BIST_STATUS %05h once issue_ready rose", status));
+          end
+          if (status.done_all === 1'b1) begin
+            bist_check(8'h00, 0, 0, 0, "run launched before trst_n");
+          end else begin
+            note("trst_n in update cycle 15 cancelled the pending request");
+          end
+        end else begin
+          bist_check(8'h00, 0, 0, 0, "run let through by a late trst_n");
+        end
       end else if (k == update_steps.size() + 1) begin
         fail("BIST did not start when trst_n came a full cycle after the update");
       end
@@ -1173,10 +1224,12 @@
     edges = $rtoi(($realtime - released) / 10.0 + 0.5);
   endtask
 
-  // Start a CONTROL read whose access phase the slave sees on the first pclk edge after rst_n rises
+  // Start a CONTROL read whose access phase the slave sees on the second pclk edge after rst_n rises
   // The master drives the setup phase on the first pclk edge after the request
   // and the access phase on the next, so the slave sees the access on the
-  // third. rst_n rises 5 ns before that edge.
+  // third. rst_n rises 5 ns before the second, so that the one flop that reads
+  // the core reset flag has taken the release by the third in test mode, and
+  // not before the fourth through the synchronizer.
   task automatic core_release_under_read(output logic [31:0] data, output bit error);
     bit aborted;
     hold_core_reset();
@@ -1186,7 +1239,7 @@
     fork
       apb_transfer(1'b0, ADDRESS_CONTROL, '0, data, error, aborted);
       begin
-        #24.0;
+        #14.0;
         rst_n = 1'b1;
       end
     join
@@ -1313,10 +1366,21 @@
 
     tap_idle();
 
-    // Run while idle
+    // Run while idle. The start bit loads on the falling edge of tck in
+    // Update-DR, and issue_ready is low by the fifth clk edge after it: two
+    // synchronizer edges, the pending register, the issue_ready flop and one
+    // edge for the synchronizer.
     falls = issue_ready_falls;
-    bist_request();
+    bist_allowed = 1'b1;
+    bist_write_start(1'b0);
+    bist_write_start(1'b1);
     wait (issue_ready_falls != falls);
+    note($sformatf("issue_ready fell at clk edge %0d after the falling edge of tck in Update-DR",
+                   issue_ready_fall_cycle - 1 - update_dr_fall_cycle));
+    if (issue_ready_fall_cycle - 1 - update_dr_fall_cycle > 5) begin
+      fail($sformatf("issue_ready fell at clk edge %0d after the falling edge of tck in Update-DR, not by the fifth",
+                     issue_ready_fall_cycle - 1 - update_dr_fall_cycle));
+    end
 
     // Give the power window: the engines run about 3,280 cycles after the settle
     $display("FIGURE bist_window_start_ns %0.1f", $realtime + 20 * clk_period_ns);
