@@ -240,9 +240,12 @@ at least as long as the table gives.
      - Needs no clock. Hold ``tap_tms`` at 1 on the ``tck`` edge at which it
        is released.
 
-The resets are independent: you may assert any one alone, in any order. While
-``rst_n`` is low no port of the core accepts a transfer: ``issue_ready``,
-``reissue_valid`` and every ``retN_credit`` are low. ``issue_ready`` rises at
+The resets are independent: you may assert any one alone, in any order. No
+issue or reissue beat is transferred at an edge after ``rst_n`` falls:
+``issue_ready``, ``reissue_valid`` and ``reissue_warp_ready`` fall with the pin.
+Every ``retN_credit`` is low from the second ``clk`` edge after ``rst_n``
+falls; a pulse in the cycle before comes while the senders hold their counters
+at zero. ``issue_ready`` rises at
 most 8 ``clk`` cycles after ``rst_n`` rises. An APB access that begins 4 or more
 ``pclk`` cycles after ``rst_n`` rises completes normally.
 
@@ -258,7 +261,7 @@ bank and port. Reset their counters with ``rst_n``, in this order:
    ``rst_n`` rises (two edges in the synchronizer, one in the register), or
    one edge later when ``rst_n`` rises close to an edge. The senders must be
    out of reset and counting pulses by that edge.
-3. From the next cycle on, each bank pulses ``retN_credit[b]`` once per cycle
+3. From the second cycle after that edge, each bank pulses ``retN_credit[b]`` once per cycle
    for each of its ``INBUF_DEPTH/2`` entries per port (4 pulses with the
    default depth of 8), on both ports at once.
 
@@ -419,8 +422,9 @@ count.
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with the instructions IDCODE, BYPASS,
-BIST_CONTROL, BIST_STATUS and BIST_RESULT. ``tap_tdo`` is a plain output that
+The TAP follows IEEE 1149.1 in its controller, its instruction register,
+BYPASS and IDCODE, and adds BIST_CONTROL, BIST_STATUS and BIST_RESULT. It has no
+boundary-scan register and no high-impedance TDO: ``tap_tdo`` is a plain output that
 changes on the falling edge of ``tck`` and is driven 0 when not shifting, so it
 needs no tri-state on your side. The codes, the data registers and the
 sequence that runs BIST on all 32 macros are given under "TAP and BIST

@@ -5,7 +5,7 @@ Ammannia-RMU interface
 ``rmu`` takes warp issues from the warp scheduler and fragment beats from two
 traversal units, and returns each merged warp to register-file write-back. You
 configure it and read its conflict counters over APB, and you run and read the
-memory BIST through an IEEE 1149.1 TAP. Inside, eight ``rmu_bank`` partitions
+memory BIST through a TAP with an IEEE 1149.1 controller. Inside, eight ``rmu_bank`` partitions
 hold the merge state, and the bank's ports are given here as well, so that each
 level can be verified on its own. Sizes, clocks, latency, reset lengths and the
 BIST algorithm are in *Ammannia-RMU specification*. Every signal is active high
@@ -30,8 +30,10 @@ Top-level ports
    * - ``issue_ready``
      - out
      - 1
-     - From a flop. Low in core reset and while a BIST request is pending or
-       running, high otherwise.
+     - A flop ANDed with the synchronized core reset, which falls as soon as
+       ``rst_n`` falls, so no issue is transferred at an edge after that. Low
+       in core reset and while a BIST request is pending or running, high
+       otherwise.
    * - ``issue_warp``
      - in
      - 6
@@ -95,7 +97,8 @@ Top-level ports
    * - ``reissue_valid``
      - out
      - 1
-     - A beat is offered.
+     - A beat is offered. Like ``reissue_warp_ready``, it falls as soon as
+       ``rst_n`` falls.
    * - ``reissue_ready``
      - in
      - 1
@@ -164,7 +167,8 @@ Top-level ports
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each
-     - Transfer done, and done with an error.
+     - Transfer done, and done with an error. ``apb_pready`` falls as soon as
+       ``presetn`` falls.
    * - ``tck``, ``trst_n``
      - in
      - 1 each
@@ -214,11 +218,13 @@ A traversal unit keeps one credit counter per bank. The counter is zero in core
 reset, goes up by one for every pulse on ``retN_credit[b]`` and down by one for
 every beat sent to bank b, and never exceeds ``INBUF_DEPTH/2``. A unit never
 sends a beat to a bank for which it holds no credit. The two ports have separate
-credits.
+credits. ``rmu`` builds every bank with ``INBUF_DEPTH`` 8, so a sender holds
+at most 4 credits for each bank and port.
 
 A fragment is a run of beats on one port from the first beat after a last beat
-(or after reset) to its last beat. Its beats are contiguous on the port, carry
-the same warp and mask, and may cover the (register, group) pairs in any order.
+(or after reset) to its last beat. Idle cycles may come between its beats, as
+when the sender waits for credits, but no beat of another fragment. Its beats
+carry the same warp and mask, and may cover the (register, group) pairs in any order.
 A repeated pair overwrites the earlier one. A beat for a group that holds none
 of the fragment's lanes writes nothing. Every fragment must carry at least one
 beat for a group that holds one of its lanes, so that a completed warp always
@@ -236,7 +242,11 @@ wrote, in ascending order, with lane groups 0 to 3 for each, so a warp has 4,
 8, 12 or 16 beats. A group with no written lane goes out with lane mask 0. Warps
 leave in grant order, round-robin over the banks with a completed warp and in
 completion order within a bank. While ``reissue_ready`` stays high the port
-carries one beat per cycle, also from one warp to the next.
+carries one beat per cycle, also from one warp to the next, except after
+``reissue_ready`` has been low: once the beats then waiting have left, the port
+can be idle for up to 4 cycles while the banks' reads, which the stall stopped,
+refill the skid buffer. From then on it carries one beat per cycle while
+``reissue_ready`` stays high.
 
 APB registers
 =============
@@ -307,15 +317,20 @@ or core reset.
 TAP and BIST registers
 ======================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. It runs on
-``tck`` alone, and ``trst_n`` clears all of its flops at once, with ``tck``
-stopped if need be. Five ``tck`` cycles with ``tap_tms`` high also take it to
-Test-Logic-Reset. Reset selects IDCODE and clears the start bit, which cancels
-a request that is still pending. It leaves a run and its results as they are.
+The TAP follows IEEE 1149.1 in its controller, its 4-bit instruction
+register, BYPASS and IDCODE. It has no boundary-scan register, so no EXTEST,
+SAMPLE or PRELOAD, and ``tap_tdo`` is never high-impedance. It runs on ``tck``
+alone, and ``trst_n`` clears all of its flops at once, with ``tck`` stopped if
+need be. Five ``tck`` cycles with ``tap_tms`` high also take it to
+Test-Logic-Reset, which selects IDCODE and clears the start bit on the falling
+edge of ``tck`` in that state. Either reset cancels a request that is still
+pending, and leaves a run and its results as they are. The instruction register
+loads on the falling edge of ``tck`` in Update-IR.
 The instruction register captures 0101 in Capture-IR. Every register shifts
 least significant bit first: bit 0 reaches ``tap_tdo`` first, and ``tap_tdi``
 enters at the register's top bit. A register is loaded in Capture-DR with the
-value given below and, for BIST_CONTROL, written in Update-DR.
+value given below and, for BIST_CONTROL, written on the falling edge of
+``tck`` in Update-DR.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -384,8 +399,8 @@ value given below and, for BIST_CONTROL, written in Update-DR.
      - ``start``
      - RW
      - 0 (``trst_n``, Test-Logic-Reset)
-     - Loaded in Update-DR. Capture-DR captures the current value. A rising
-       edge requests a run.
+     - Loaded on the falling edge of ``tck`` in Update-DR. Capture-DR captures
+       the current value. A rising edge requests a run.
 
 .. list-table:: BIST_STATUS (read-only, captured through a two-flop
    synchronizer into ``tck``)
@@ -417,7 +432,10 @@ value given below and, for BIST_CONTROL, written in Update-DR.
    * - 18
      - ``pending``
      - 0 (``rst_n``)
-     - A request waits for the unit to become idle.
+     - A request waits for the unit to become idle, or its run has started
+       and the last run's ``done`` flags have not yet cleared. It falls only
+       while ``active`` is high, so no capture shows a finished run while a
+       run starts.
 
 .. list-table:: BIST_RESULT (read-only), field of bank b in bits 16b+15:16b
    :header-rows: 1
@@ -445,9 +463,11 @@ value given below and, for BIST_CONTROL, written in Update-DR.
      - 0 (``rst_n``)
      - Lowest failing bit of that macro at that read.
 
-A rising edge of ``start`` requests a BIST run. ``issue_ready`` falls a few
-``clk`` cycles after Update-DR loads it, through the synchronizer and one
-register, and the run starts once the traffic has drained. Writing 0 to ``start`` before the run
+A rising edge of ``start`` requests a BIST run. ``issue_ready`` is low from the
+fourth ``clk`` edge after the falling edge of ``tck`` in Update-DR that loads
+it (two synchronizer edges, the pending register and the ``issue_ready`` flop),
+or from the fifth when the synchronizer takes the change one edge late. The run
+starts once the traffic has drained. Writing 0 to ``start`` before the run
 starts cancels the request, and ``issue_ready`` rises again. A bank's field of
 BIST_RESULT captures 0 until that bank's synchronized ``done`` is set. Read
 BIST_RESULT only once BIST_STATUS shows ``done_all``, because the fields can
@@ -571,7 +591,10 @@ bank's AND-OR bus term and are zero whenever ``reissue_valid`` is low.
      - in
      - 1
      - Issue for this bank, from the top's gate register through one check.
-       The slot starts merging at the next edge.
+       The bank registers it at the next edge and writes the slot at the
+       edge after, from which the slot merges. A first beat presented in the
+       issue's cycle reaches the merge stage at that write, which wins, so it
+       finds the slot free.
    * - ``issue_slot``
      - in
      - 3
@@ -597,7 +620,8 @@ bank's AND-OR bus term and are zero whenever ``reissue_valid`` is low.
      - out
      - 1
      - Flop. One-cycle pulse for each freed entry of port N's FIFO, in the
-       cycle after the entry frees.
+       cycle after the entry frees. After reset the first pulse comes in the
+       second cycle with the bank's ``rst_n`` high.
    * - ``reissue_request``
      - out
      - 1
@@ -683,9 +707,11 @@ plan, listed in *Ammannia-RMU design review*.
    * - Case
      - Outcome
    * - An issue and the first beat of its warp
-     - A first beat transferred at the same edge as its issue, or later, finds
-       the slot merging. A first beat transferred before the issue finds the
-       slot free. Its fragment is dropped and counted in FREE_SLOT_b.
+     - A first beat must be transferred at least one cycle after its issue.
+       One transferred at the same edge as its issue, or earlier and not
+       queued behind other beats in the bank, finds the slot free: its
+       fragment is dropped and counted in FREE_SLOT_b. One transferred earlier
+       and still queued in the bank when the issue writes the slot merges.
    * - Beats of both ports for one bank in one cycle
      - Both are taken, each into its own port's FIFO, which the credits keep
        from overflowing. The merge stage takes one beat per cycle, round-robin
@@ -738,7 +764,12 @@ plan, listed in *Ammannia-RMU design review*.
    * - An APB access during a core reset
      - An access to a core-side register ends with ``apb_pslverr`` high and
        ``apb_prdata`` zero, and writes nothing. So does one in progress when the
-       core reset starts. ID reads normally.
+       core reset starts, except one whose ``apb_pready`` is already high, or
+       whose acknowledge has crossed to ``pclk`` by the first ``pclk`` edge
+       after ``rst_n`` falls (the second if ``rst_n`` falls less than 1 ns
+       before the first): that one completes normally with the value read
+       before the reset, and its write is done (order free). ID reads
+       normally.
    * - An APB access right after a core reset
      - One that begins 4 or more ``pclk`` cycles after ``rst_n`` rises
        completes normally and sees every core-side register at its reset value.

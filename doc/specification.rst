@@ -50,8 +50,9 @@ that register. The crossbar is therefore a broadcast of plain wires and needs
 no 296-bit multiplexer in front of each bank.
 
 The table gives the latency from the edge that transfers a fragment's last beat
-to the first reissue beat, without contention (no beat of another fragment
-queued for the same bank and no other warp draining).
+to the first reissue beat, without contention: the last beat finds its port's
+FIFO empty (edge 2) and no other warp is draining. Each beat queued ahead of the
+last in that FIFO adds a cycle.
 
 .. list-table:: Latency budget
    :header-rows: 1
@@ -497,8 +498,14 @@ Clocks and modes
 synchronizer (``rmu_sync``) or data held stable and qualified by one, and all of
 them sit in the hub. The APB side reaches core-side registers through a
 four-phase request and acknowledge handshake. The TAP's start bit crosses to
-the core as a level, and the BIST status crosses back bit by bit. The BIST
-results are stable once done and are captured only after the synchronized done.
+the core as a level, and the BIST status crosses back bit by bit. Its bits
+change one at a time around a launch (``active`` rises, ``done_all`` falls two
+edges later, then ``pending`` falls), and each crossing is bounded to one
+``clk`` period, so no ``tck`` capture reads a finished run while a run starts.
+The BIST results are stable once done and are captured only after the
+synchronized done. The core reset reaches the APB side through a reset
+synchronizer whose output falls at once; one ``pclk`` flop reads it, and every
+decision of the APB slave follows that flop.
 
 The core clock is closed at SS, 0.63 V, 100 C with 30 ps setup and 10 ps hold
 uncertainty. Each mode is closed for setup at SS and for hold at SS and FF.
@@ -711,7 +718,9 @@ register and enters each bank as a synchronous input. The raw ``trst_n`` is the
 asynchronous clear of every TAP flop, with no release synchronizer. In
 ``test_mode`` the synchronizer outputs are replaced by the reset pins, so that
 the tester controls reset. No port accepts a transfer while the logic behind it
-is in reset.
+is in reset: ``issue_ready``, ``reissue_valid``, ``reissue_warp_ready`` and
+``apb_pready`` are their flops ANDed with the synchronized reset, which falls as
+soon as the pin does.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -744,23 +753,30 @@ is in reset.
      - ``presetn`` low
      - ``trst_n`` low
    * - Issue
-     - ``issue_ready`` low
+     - ``issue_ready`` low from the fall of ``rst_n``
      - Unaffected
      - Unaffected, except that a pending BIST request is cancelled and
        ``issue_ready`` rises again
    * - Return
-     - No credit pulse. A beat sent anyway is lost.
+     - No credit pulse from the second ``clk`` edge after ``rst_n`` falls,
+       when the banks' credit flops clear through the top's bank reset
+       register. A pulse may come in the cycle before, while the senders hold
+       their counters at zero. A beat sent anyway is lost.
      - Unaffected
      - Unaffected
    * - Reissue
-     - ``reissue_valid`` and ``reissue_warp_ready`` low, ``reissue_ready``
-       ignored
+     - ``reissue_valid`` and ``reissue_warp_ready`` low from the fall of
+       ``rst_n``, ``reissue_ready`` ignored
      - Unaffected
      - Unaffected
    * - APB
      - A core-side access ends with ``apb_pslverr`` high, ``apb_prdata`` zero
-       and no write. ID reads normally.
-     - ``apb_pready`` low, no transfer completes
+       and no write. One in progress at the fall whose ``apb_pready`` is
+       already high, or whose acknowledge has crossed by the first ``pclk``
+       edge after it (the second if the fall comes less than 1 ns before the
+       first), may instead complete normally with the value read before the
+       reset (order free). ID reads normally.
+     - ``apb_pready`` low from the fall of ``presetn``, no transfer completes
      - Unaffected
    * - TAP
      - Works. BIST_STATUS and BIST_RESULT read the cleared state.
@@ -771,7 +787,7 @@ After ``rst_n`` rises, the top leaves reset first and the banks one edge later.
 ``issue_ready`` rises in the first cycle after every bank has left reset, at
 most 8 ``clk`` cycles after ``rst_n`` rises. Each bank then sends
 ``INBUF_DEPTH/2`` credit pulses per port on ``retN_credit[b]``, one per cycle,
-from the first cycle after its reset register releases. The same pin resets the
+from the second cycle with its reset register released. The same pin resets the
 traversal units' credit counters to zero and makes them discard unfinished
 fragments, so no beat reaches a bank before its first credit. An APB access that
 begins 4 or more ``pclk`` cycles after ``rst_n`` rises completes normally. One
@@ -799,9 +815,12 @@ that edge whether or not it has seen the release, and the TAP follows
    * - ``rst_n``
      - 48 ``clk`` cycles (45.3 ns)
      - The ``clk`` logic is clear within three edges of the pin falling and is given
-       at least 32 cycles. The APB side must see the core reset for 4 ``pclk``
-       cycles (40 ns) to end a transfer in progress with an error. The 40 ns
-       binds, and 48 cycles keep 5 ns of margin.
+       at least 32 cycles. The APB side takes the core reset in one flop at the
+       first or second ``pclk`` edge after the fall and drops a request in
+       progress at the next, within 21 ns, and the request then takes 3 ns to
+       reach the core's synchronizer, which must see it before the core leaves
+       reset. 4 ``pclk`` cycles (40 ns) cover this and bind, and 48 cycles
+       keep 5 ns of margin.
    * - ``presetn``
      - 4 ``pclk`` cycles (40 ns)
      - The APB side clears at its first edge. The core side must see the
@@ -866,7 +885,9 @@ follows.
    waits until the unit is idle (no warp outstanding, every bank idle, bus
    register, skid buffer and output register empty).
 3. One ``bist_start`` pulse goes to all banks, and the run is active until every
-   bank reports done. Then ``issue_ready`` rises again.
+   bank reports done. Then ``issue_ready`` rises again. The request stays
+   pending until the run is active and the last run's done flags have
+   cleared, three edges after the launch.
 
 The cell array test is March C- extended, with solid backgrounds. Its four
 middle elements are the basic test sequences TP1 to TP4 with M = 3 reads from
@@ -958,9 +979,9 @@ or third read after a write is caught by the third or fourth read. One that
 flips on its fourth or a later read is not caught. A fault that returns the
 wrong value on any of the four reads is caught on that read.
 
-The engine runs one operation per cycle. From the ``bist_start`` pulse to
-``bist_done`` is 3,286 cycles, the 3,283 operations and three cycles of compare
-and result registers, which is 3.10 us at 1.06 GHz. If the unit is idle when
+The engine runs one operation per cycle. ``bist_done`` is set at the 3,286th
+``clk`` edge after the edge that takes the ``bist_start`` pulse: the 3,283
+operations and three cycles of compare and result registers, which is 3.10 us at 1.06 GHz. If the unit is idle when
 the request arrives, ``issue_ready`` is low for 3,293 cycles (3.11 us), which
 adds the request's wait, the launch and the collection of the banks' done
 flags.

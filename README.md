@@ -11,7 +11,7 @@ fragments are counted and dropped.
 It is built in ASAP7 for 1.06 GHz (943 ps) at the SS corner as eight hardened
 merge banks (`rmu_bank`, four 128 x 64 register-file macros each) under an
 L-shaped top (`rmu`) that holds the return crossbar, issue gate, reissue
-arbiter, APB registers and an IEEE 1149.1 TAP with memory BIST control.
+arbiter, APB registers and a TAP with an IEEE 1149.1 controller with memory BIST control.
 
 ![Routed top](runs/rmu_final.png)
 
