@@ -15,9 +15,9 @@ top_supply_layer = "M6"
 
 [power]
 # The specification models each macro at 2 mW during memory BIST. Sign-off adds this figure to the
-# macro's own Liberty power, which already comes to about 5.9 mW a macro at the BIST rate, so nothing
-# is added and the model stays above 2 mW.
-macro_mw.fakeregfile_128x64 = 0.0
+# macro's own Liberty power, which already comes to about 5.9 mW a macro at the BIST rate, so the model
+# stays above 2 mW. The command takes only a figure above zero, so the least one is given.
+macro_mw.fakeregfile_128x64 = 0.001
 
 [[timing.clock]]
 name = "clk"
