@@ -172,3 +172,68 @@ unwanted expectation, unreadable lines, an unknown case and a missing
 netlist. On ``bank-12``'s final netlist the bank's ten cases pass again
 (175 s); the top's were not run again, since its netlist has not been
 rebuilt on the bank's new views.
+
+Port repairs after layout (rtl-repairs-1)
+=========================================
+
+Four faults at the ports were mended in the RTL of commit c949b92, after
+``top-19`` and ``bank-12`` had been laid out: the issue and reissue handshakes
+went on for one ``clk`` edge into a core reset, an APB access that met a core
+reset could take its response, state and data from different readings of the
+asynchronous reset flag, BIST_STATUS could read as a finished run at the launch
+edge, and the TAP loaded its instruction and start bit half a ``tck`` cycle late.
+Both levels are laid out again from the new RTL (the bank's RTL is unchanged).
+
+The bench of commit c949b92 was run on the RTL before the repairs (commit
+e6e2c97) and after them, with ``signoff run signoff/rmu.toml --only
+design,bench``. The order assertion was added by hand to a scratch copy of the
+earlier ``rmu_bist_control.sv`` and run with the earlier bench::
+
+  fail run/test=reset_core: BENCH FAIL issue transferred at a clk edge after rst_n fell
+  fail run/test=reset_all: BENCH FAIL reissue beat transferred at a clk edge after rst_n fell
+  fail run/test=bist: BENCH FAIL issue_ready fell at clk edge 15 after the falling edge of tck in Update-DR, not by the fifth
+  fail run/test=bist: %Error: rmu_bist_control.sv:119: Assertion failed in rmu_tb.dut.u_bist_control
+
+.. list-table:: Bench cases of the repairs
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - RTL of e6e2c97
+     - RTL of c949b92
+   * - No transfer at a ``clk`` edge with ``rst_n`` low (monitor, with an
+       issue and a reissue beat offered at the fall in ``reset_core``)
+     - fails in ``reset_core`` (issue) and ``reset_all`` (reissue beat)
+     - passes
+   * - ``issue_ready`` low by the fifth ``clk`` edge after the falling edge
+       of ``tck`` in Update-DR (``bist``)
+     - fails, edge 15
+     - passes, edge 4
+   * - ``pending`` falls only while ``active`` is high, or when start falls
+       (assertion in ``rmu_bist_control``)
+     - fails in ``bist`` and ``bist_fault``
+     - passes
+   * - All twelve runs
+     - 9 of 12 pass
+     - 12 of 12 pass
+
+The APB repair has no bench case of its own, because the fault needs skew
+between flops. One ``pclk`` flop now reads the core reset flag and every
+decision follows it, one edge later than before. With that alone, a read
+whose acknowledge crossed at the edge before the flop took the reset returned
+CONTROL's reset value 1 with OKAY, because the core side's read register
+loaded again in reset; it no longer loads in reset, and a read then completes
+normally only in its last two cycles, with the word read before the reset, as
+the bench has always required. Two existing cases moved: the release under a
+read in test mode comes one ``pclk`` cycle earlier, for the extra flop, and in
+``reset_tap`` a ``trst_n`` pulse 3 ns after the falling edge in Update-DR now
+finds the request pending and cancels it, where before the start bit was not
+yet loaded.
+
+The top's mutant check of commit c949b92 passed its bars, with a new survivor
+in control logic: ``u_core_reset_apb_sync.stage_two`` never reset, so that the
+APB side sees a core reset one ``pclk`` edge later. The bench of that commit
+allowed a read its last three cycles to complete normally; back at two, it
+catches the mutant, applied by hand to a scratch copy of the RTL::
+
+  fail run/test=reset_core: BENCH FAIL APB read in progress when the core reset started did not end with apb_pslverr and zero data in cycles 3

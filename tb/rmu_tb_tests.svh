@@ -950,10 +950,10 @@
           rst_n = 1'b1;
         end
       join
-      // The APB side reads the core reset flag in one pclk flop and decides at the next edge, so only the
-      // last three cycles may finish normally
+      // Only a read whose acknowledge has crossed by the first pclk edge after the fall finishes
+      // normally, which leaves the last two cycles
       note($sformatf("core reset in APB cycle %0d: read ended with %08h, apb_pslverr %0d", k, data, error));
-      if (aborted || data !== 32'h0 || (!error && k + 4 <= edges)) begin
+      if (aborted || data !== 32'h0 || (!error && k + 3 <= edges)) begin
         bad_cycles = $sformatf("%s %0d", bad_cycles, k);
       end
       wait (rst_n);
