@@ -32,7 +32,6 @@ module rmu_apb (
 
   state_t state;
   logic   core_up;
-  logic   ready;
   logic   acknowledge_synced;
   logic [31:0] read_word;
   logic   access;
@@ -67,7 +66,7 @@ module rmu_apb (
   end
 
   // Answer at once, or forward to the core while it is out of reset
-  assign access        = psel && penable && !ready;
+  assign access        = psel && penable && !pready;
   assign start_request = state == IDLE && access && !bad_access && !is_id && core_up;
   assign respond_now   = state == IDLE && access && !start_request;
   assign respond_error = bad_access || !is_id;
@@ -78,10 +77,10 @@ module rmu_apb (
     if (!rst_n) begin
       state   <= WAIT_RELEASE;
       request <= 1'b0;
-      ready   <= 1'b0;
+      pready  <= 1'b0;
       pslverr <= 1'b0;
     end else begin
-      ready   <= respond_now || abort || complete;
+      pready  <= respond_now || abort || complete;
       pslverr <= (respond_now && respond_error) || abort;
       case (state)
         IDLE: begin
@@ -124,10 +123,6 @@ module rmu_apb (
       read_word <= {16'd0, read_data};
     end
   end
-
-  // The synchronized APB reset falls with presetn, so no transfer completes at
-  // the edge after an APB reset starts
-  assign pready = ready && rst_n;
 
   // The data register loads zero for a failed transfer
   assign prdata = read_word;

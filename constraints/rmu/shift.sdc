@@ -11,6 +11,11 @@ source [file join $constraints_dir clocks.sdc]
 
 # Hold the test strap on: the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
+# Hold rst_n high: the tester keeps the core out of reset while it shifts,
+# since every flop then takes its scan input. Bypassed, the pin would reach
+# issue_ready and the reissue handshake, which it gates, against the shift
+# budget outside; capture times that path.
+set_case_analysis 1 [get_ports rst_n]
 
 source [file join $constraints_dir boundary.sdc]
 source [file join $constraints_dir tap_crossings.sdc]
