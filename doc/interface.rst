@@ -167,8 +167,8 @@ Top-level ports
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1 each
-     - Transfer done, and done with an error. ``apb_pready`` falls as soon as
-       ``presetn`` falls.
+     - Transfer done, and done with an error. ``apb_pready`` falls at the
+       first ``pclk`` edge after ``presetn`` falls.
    * - ``tck``, ``trst_n``
      - in
      - 1 each

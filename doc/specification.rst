@@ -718,9 +718,11 @@ register and enters each bank as a synchronous input. The raw ``trst_n`` is the
 asynchronous clear of every TAP flop, with no release synchronizer. In
 ``test_mode`` the synchronizer outputs are replaced by the reset pins, so that
 the tester controls reset. No port accepts a transfer while the logic behind it
-is in reset: ``issue_ready``, ``reissue_valid``, ``reissue_warp_ready`` and
-``apb_pready`` are their flops ANDed with the synchronized reset, which falls as
-soon as the pin does.
+is in reset: ``issue_ready``, ``reissue_valid`` and ``reissue_warp_ready`` are
+their flops ANDed with the synchronized core reset, which falls as soon as the
+pin does. ``apb_pready`` is a flop alone and falls at the first ``pclk`` edge
+after ``presetn`` falls, because a path from ``presetn`` to it could not meet
+the port's outside budget within the reset's one-period bound.
 
 .. list-table:: What each reset clears
    :header-rows: 1
@@ -776,7 +778,9 @@ soon as the pin does.
        edge after it (the second if the fall comes less than 1 ns before the
        first), may instead complete normally with the value read before the
        reset (order free). ID reads normally.
-     - ``apb_pready`` low from the fall of ``presetn``, no transfer completes
+     - ``apb_pready`` low from the first ``pclk`` edge after the fall. A
+       transfer whose ``apb_pready`` is already high completes at that edge,
+       and no other
      - Unaffected
    * - TAP
      - Works. BIST_STATUS and BIST_RESULT read the cleared state.
