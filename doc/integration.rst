@@ -327,7 +327,7 @@ Test access
    * - ``shift``
      - 1
      - 1
-     - ``clk`` and ``pclk`` in phase at 10 ns, ``trst_n`` low
+     - ``clk`` and ``pclk`` in phase at 10 ns, ``trst_n`` low, ``rst_n`` high
    * - ``capture``
      - 1
      - 0
@@ -340,7 +340,9 @@ Test access
 ``test_mode`` makes the core and APB resets follow their pins directly, so that
 the tester controls them. ``scan_en`` is also the test enable of every clock
 gate, so gated flops shift. Hold the TAP in reset (``trst_n`` low) during scan,
-because its flops are not scanned.
+because its flops are not scanned. Hold ``rst_n`` high while you shift: with
+``test_mode`` at 1 it reaches ``issue_ready`` and the reissue handshake
+directly, and the shift constraints leave that path out.
 
 Scan
 ----

@@ -550,7 +550,8 @@ loop.
    * - ``shift``
      - 1
      - timed input
-     - ``clk`` at its shift period, in phase with ``pclk``
+     - ``clk`` at its shift period, in phase with ``pclk``, and ``rst_n``
+       held high
    * - ``capture``
      - 1
      - 0
