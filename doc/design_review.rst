@@ -234,15 +234,14 @@ First review of the plan
        rate, so a figure of 2 mW modeled each macro at 7.9 mW, four times the
        specification's 2 mW.
      - medium
-     - The limits' macro figure is 0, because the Liberty power alone keeps
-       each macro above 2 mW. The drop at the draw is shared as 0.5% in the
+     - The limits' macro figure is 0.001 mW, the least above zero that
+       sign-off takes, because the Liberty power alone keeps each macro above
+       2 mW. The drop at the draw is shared as 0.5% in the
        bank and 1.9% at the top, still 2.4% in all, since the bank read 0.38%
        with 7.9 mW macros (``signoff-bank-13``).
-     - Run: sign-off stops on the figure 0 at the bank
-       (``signoff-bank-14``, a ``tool:`` row of ``signoff/pending``); with
-       0.001 mW a macro in a scratch copy of the limits the bank reads
-       28.88 mW and 0.381% and 0.384% (``standin-bank-14``, estimates); the
-       summed IR check of ``check_targets`` at 1.25 times the draw
+     - Run: the bank's sign-off reads 28.89 mW and 0.381% and 0.384%
+       against 0.5% (``signoff-bank-15``, estimates); the summed IR check of
+       ``check_targets`` at 1.25 times the draw
    * - R15
      - The clock budgets were written before the bank's tree was known. The
        top's 300 ps insertion budget cannot hold when the bank's own tree

@@ -1166,11 +1166,13 @@ Memory BIST on all 32 macros is the worst load, so power and IR drop are
 analysed on the BIST workload. The specification models each macro at no less
 than 2 mW. Sign-off adds the macro figure of the bank's limits to the macro's
 own Liberty power, which already comes to about 5.9 mW a macro at the BIST
-rate, so the figure is 0: the Liberty alone keeps each macro above 2 mW, where
-a figure of 2 mW modeled it at 7.9 mW. Static drop must stay within 3% per
+rate, so the figure is 0.001 mW, the least above zero that sign-off takes: the
+Liberty alone keeps each macro above 2 mW, where a figure of 2 mW modeled it at
+7.9 mW. Static drop must stay within 3% per
 rail at 1.25 times the draw. Static drop is linear in current, so this is 2.4%
 at the draw itself, shared as 0.5% in the bank and 1.9% at the top. The bank
-read 0.38% with 7.9 mW macros (``signoff-bank-13``), and the top's current
+reads 28.89 mW and 0.381% on VDD and 0.384% on VSS (``signoff-bank-15``,
+estimates on the macros' typical view), and the top's current
 travels up to 50 um through M9, M8 and M7 before it reaches a bank's pins. The
 target check adds both levels' figures at 1.25 times.
 
@@ -1203,9 +1205,10 @@ Sign-off then read 1.380% on VDD and 1.347% on VSS (9.7 mV, inside B7 and B2)
 on ``top-18``'s routed database with this grid and these bumps built in
 (scratch trial ``g2``). The M6 part is nil, because the solver joins a pin's
 middle straight to the V6 array beside it, and V6 carries about 1.2 mV. The
-two levels sum to 2.20% and 2.16% at 1.25 times the draw. The bank's draw
-will fall by about a fifth once its run counts no macro figure, and the top's
-drop with it. Other grids on the same database read:
+two levels sum to 2.20% and 2.16% at 1.25 times the draw. That trial's banks
+drew 36.9 mW each, with 2 mW added a macro, and the bank now draws 28.89 mW
+(``signoff-bank-15``), so the top's drop falls by about a fifth on a run that
+takes the bank's own figures. Other grids on the same database read:
 
 .. list-table:: Static drop of the top on top-18's routes, checkerboard bumps
    :header-rows: 1

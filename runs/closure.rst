@@ -268,3 +268,27 @@ the next routed top measures. ``top-19`` was not carried further: the
 route fix stage takes only violations against a block's edge and stops on
 any other, and the ECO, sign-off and flat timing of the top wait for a
 route on the new rule.
+
+top-20: the APB reset gate
+==========================
+
+``top-20`` was the first build of the RTL with the four port repairs (commit
+c949b92), from synthesis on ``bank-12``'s views. Its global route ended with
+no overflow and, after repair::
+
+  grt: wns_ps -3354.2 tns_ps -3390.3 hold_wns_ps 7.9
+  apb_pready (output)                  -3057.0  297.2 -3354.2 (VIOLATED)
+  issue_ready (output)                  473.0  430.1   42.9 (MET)
+
+The repair commit had gated ``apb_pready`` with the synchronized APB reset, as
+the core's handshake outputs are gated with the core reset. That made a path
+from ``presetn`` to ``apb_pready``, which the reset pins' bound of one core
+period (943 ps, the specification's largest ``set_max_delay``) must hold
+against the port's 4 ns outside budget. No layout can, and a bound of 943 ps
+plus the budget fails sign-off's sdc check (``set_max_delay: 4.943 (at most
+0.943)``). ``apb_pready`` went back to its flop. The bypassed core reset reached
+``issue_ready`` and the reissue handshake against the 4 ns shift budget in the
+same way, so ``shift`` holds ``rst_n`` high, as the tester does while it
+shifts. The ``clk`` paths stood at -16.0 ps (``u_return1.bank_valid[3]``) and
+-11.1 ps into B4's ``ret0_data[35]``. The run was stopped in its detailed route
+and built again as ``top-21``.

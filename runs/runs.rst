@@ -1487,3 +1487,51 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - closure.rst
+   * - ``rtl-repairs-1``
+     - rmu
+     - c949b92 and d664069
+     - signoff design and bench on the RTL before and after the four port repairs (``runs/function.rst``): 9 of 12 runs before, 12 of 12 after; the order assertion fails on the earlier RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function.rst
+   * - ``top-20``
+     - rmu
+     - c949b92
+     - make from synthesis on bank-12's views to global route: tree -48.6 ps, TNS -279.9 ps, hold +7.4 ps; global route 0 overflow, -3354.2 ps after repair on the new path from ``presetn`` to ``apb_pready`` (bound 943 ps less the port's 4 ns); clk paths -16.0 ps; stopped in detailed route
+     - -3354.2 (global route)
+     - -3390.3
+     - +7.9
+     - 0
+     - 
+     - 
+     - 
+     - closure.rst
+   * - ``bank-13``
+     - rmu_bank
+     - c949b92 (bank RTL unchanged)
+     - make from synthesis to GDS and views in 8 threads, beside the top: 21,336 synthesized cells, ECO 295 nets changed and 0 router violations, as bank-12; the three views match the released ones (make check-views)
+     - +3.2
+     - 0.0
+     - +8.9
+     - 
+     - 
+     - 
+     - 3,830.4
+     - signoff.rst
+   * - ``signoff-bank-15``
+     - rmu_bank
+     - c949b92 (bank RTL unchanged)
+     - sign-off, all checks, on bank-13 with the locked macro figure of 0.001 mW: power 28.89 mW on the BIST window, IR 0.381% (VDD) and 0.384% (VSS) against 0.5% (estimates); a first run failed only record (power_mw not yet in runs/signoff.csv), recorded with --only power --record
+     - +3.2
+     - 0.0
+     - +8.9
+     - 
+     - pass
+     - 
+     - 3,830.4
+     - signoff.rst

@@ -29,6 +29,7 @@ rmu_bank,excepted_endpoints,0
 rmu_bank,exceptions,4
 rmu_bank,hold_slack_ns,0.008891
 rmu_bank,period_ns,0.943
+rmu_bank,power_mw,28.8865
 rmu_bank,setup_slack_ns,0.003219
 rmu_bank,synth_cells,21336
 rmu_bank,timed_endpoints,51553

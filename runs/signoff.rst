@@ -38,6 +38,17 @@ wire 1,038,900 um). The summed IR check (``check_targets`` ``ir_drop`` on
 the reports of ``signoff-bank-9`` and ``signoff-top-11``) reads 1.25 x
 (0.381% + 7.45%) = 9.78% on VDD and 7.61% on VSS against 3%.
 
+``signoff-bank-15`` ran on ``bank-13``, the bank rebuilt from synthesis beside
+``top-21`` on the RTL of c949b92 (its own RTL unchanged), with the macro
+figure of 0.001 mW that the specification's limits now lock: **SIGNOFF PASS**,
+29 groups (reports/rmu_bank_signoff_15.txt). Power is 28.89 mW on the BIST
+window and the static drop 0.381% on VDD and 0.384% on VSS against 0.5%
+(estimates on the macros' typical view), setup +3.2 ps and hold +8.9 ps. Its
+first whole run failed only ``record``, because ``power_mw`` had not been
+recorded while the power check could not run; ``--only power --record`` wrote
+it to runs/signoff.csv. The other figures equal ``signoff-bank-14``'s, and
+``make check-views`` found the rebuilt views equal to the released ones.
+
 ``signoff-bank-9`` ran on ``bank-8``, the bank rebuilt from an empty build
 folder (``-j 3``, ``--record``): **SIGNOFF PASS**, 27 groups, with the
 figures of ``signoff-bank-8`` below (reports/rmu_bank_signoff_9.txt).
