@@ -309,7 +309,10 @@ setup and 10 ps of hold uncertainty and a 5% derate on every delay.
      - 4000
 
 ``rst_n`` and ``presetn`` are asynchronous. Their paths to the flops are bounded
-to 943 ps with no hold check. ``test_mode`` is a static strap. The
+to 943 ps with no hold check. The same bound holds the fall of ``rst_n`` at
+``issue_ready``, ``reissue_valid`` and ``reissue_warp_ready`` to 943 ps less the
+port's budget outside: 473 ps and 518 ps after the pin in ``func``,
+``capture`` and ``mbist``. ``test_mode`` is a static strap. The
 ``retN_credit`` outputs come from each bank's credit flop with no register at
 the top, so their path from B6 and B7 is the longest port path of the macro.
 
