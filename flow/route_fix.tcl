@@ -91,6 +91,29 @@ proc gcell_span {lines value} {
   return [list $low $high]
 }
 
+# The block under a design obstruction that holds a violation: the top lays
+# each bank's M6 obstruction as its own (flow/rmu/floorplan.tcl), and the
+# router names such a shape with no instance
+proc obstruction_block {block layer box} {
+  set dbu [$block getDefUnits]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] vx0 vy0 vx1 vy1
+  foreach obstruction [$block getObstructions] {
+    set shape [$obstruction getBBox]
+    if {[[$shape getTechLayer] getName] ne $layer} continue
+    if {$vx0 < [$shape xMin] || $vx1 > [$shape xMax] || $vy0 < [$shape yMin] || $vy1 > [$shape yMax]} continue
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} continue
+      set ibox [$inst getBBox]
+      if {[$shape xMin] >= [$ibox xMin] && [$shape xMax] <= [$ibox xMax] &&
+          [$shape yMin] >= [$ibox yMin] && [$shape yMax] <= [$ibox yMax]} {
+        return $inst
+      }
+    }
+    error "route_fix: the obstruction at $box on $layer covers no block"
+  }
+  error "route_fix: no design obstruction on $layer holds the violation at $box"
+}
+
 set fixes [dict create]
 foreach violation $violations {
   set blocks {}
@@ -111,7 +134,9 @@ foreach violation $violations {
         error "route_fix: no net $name"
       }
       lappend nets $net
-    } else {
+    } elseif {$src eq "obstruction:"} {
+      lappend blocks [obstruction_block $block [dict get $violation layer] [dict get $violation box]]
+    } elseif {$src ne ""} {
       error "route_fix: source not understood: $src"
     }
   }

@@ -3,8 +3,10 @@
 # the top's placed database (make place-top): an empty report passes the
 # database on; a short between two nets, a violation against a standard
 # cell, a line that the stage does not understand, a missing report, a
-# violation that does not touch the block's edge, and a net at a block's
-# edge with no guides each stop the stage with its own message
+# violation that does not touch the block's edge, a net at a block's edge
+# with no guides, as the block or as its design obstruction, and a design
+# obstruction that holds no such violation each stop the stage with its own
+# message
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -83,6 +85,14 @@ run_case no_guides fail "has no guides" \
     "violation type: Short
 	srcs: inst:$bank net:$net_a
 $(box "$(awk -v x="$east" 'BEGIN { printf "%.4f", x - 0.059 }')" "$middle" "$east" "$(awk -v y="$middle" 'BEGIN { printf "%.4f", y + 0.032 }')")"
+run_case obstruction_edge fail "has no guides" \
+    "violation type: Short
+	srcs: obstruction:  net:$net_a
+$(box "$(awk -v x="$east" 'BEGIN { printf "%.4f", x - 0.027 }')" "$middle" "$east" "$(awk -v y="$middle" 'BEGIN { printf "%.4f", y + 0.032 }')")"
+run_case obstruction_none fail "no design obstruction on M6 holds" \
+    "violation type: Short
+	srcs: obstruction:  net:$net_a
+$(box "$(awk -v x="$east" 'BEGIN { printf "%.4f", x + 4 }')" 10.0000 "$(awk -v x="$east" 'BEGIN { printf "%.4f", x + 4.05 }')" 10.0300)"
 
 echo "route_fix test: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
