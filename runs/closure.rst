@@ -292,3 +292,59 @@ same way, so ``shift`` holds ``rst_n`` high, as the tester does while it
 shifts. The ``clk`` paths stood at -16.0 ps (``u_return1.bank_valid[3]``) and
 -11.1 ps into B4's ``ret0_data[35]``. The run was stopped in its detailed route
 and built again as ``top-21``.
+
+top-21: the repaired RTL to its ECO database
+============================================
+
+``top-21`` is the top built by ``make eco-top`` from synthesis on the RTL of
+e35fba6 (the four port repairs, ``apb_pready`` on its flop) and
+``bank-12``'s released views, which ``bank-13``, built beside it from the same
+commit, reproduced. Its stages and their times in 12 threads:
+
+.. list-table:: top-21
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synthesis to placement
+     - 207
+     - 14,014 synthesized cells; 3,444 flops in 4 chains of 861, 2 lockup latches
+   * - clock tree
+     - 116
+     - -63.3 ps, TNS -235.0 ps, hold +8.0 ps
+   * - global route
+     - 1,056
+     - 0 overflow; -61.4 ps before repair, -18.6 ps, TNS -25.0 ps and hold +8.0 ps after it
+   * - detailed route
+     - 6,207
+     - 12,945 violations after the first round, 13 after the seventh, 1 after 18
+   * - ECO
+     - 5,701
+     - 432 nets changed, 1 router violation; -48.2 ps before, -24.6 ps, TNS -282.7 ps and hold -9.2 ps after
+
+The reset gates hold at global route: ``reissue_valid`` +8.9 ps,
+``reissue_warp_ready`` +12.2 ps and ``issue_ready`` +13.0 ps against the reset's
+bound less their budgets (518 ps and 473 ps), and none of them is among the
+ECO's ten worst paths of that group (+44.0 ps and better). The ECO's setup misses
+are into the banks' input pins (B3's ``ret0_data[22]`` -24.6 ps, B2's
+``ret0_mask[20]`` -20.4 ps, B4's ``ret0_data[35]`` -19.8 ps), and its one hold
+miss is ``u_return0.trunk_data[235]`` at -9.2 ps, the next +7.0 ps. The Vt swap
+stage repairs setup on the extracted wires after the ECO, and no stage repairs
+that hold miss.
+
+The one router violation left after the ECO is a short of ``ret1_data[219]`` on
+M6 at B1's east edge::
+
+  violation type: Short
+  	srcs: obstruction:  net:ret1_data[219]
+  	bbox = (239.9250, 64.3200) - (239.9520, 64.3520) on Layer M6
+
+The router names the bank's M6 obstruction, which the top's floorplan lays as
+the design's own, with no instance, and the route fix stage stopped on it
+(``route_fix: source not understood: obstruction:``). The stage now takes the
+bank under the obstruction (3884f6b). Because ``flow/route_fix.tcl`` is a stage
+of both levels, the bank's fix stage ran again, found nothing to fix, and the
+bank's later stages ran on. The top's fix, Vt swap, finish and sign-off had not
+run when the session landed.

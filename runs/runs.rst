@@ -1535,3 +1535,15 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 3,830.4
      - signoff.rst
+   * - ``top-21``
+     - rmu
+     - e35fba6 (c949b92 with apb_pready on its flop), flow of e35fba6
+     - make from synthesis on bank-12's views (which bank-13 reproduces) to the ECO database: tree -63.3 ps, TNS -235.0 ps, hold +8.0 ps; global route 0 overflow, -18.6 ps after repair (B6's ``scan_in[0]``), the gated outputs met (``reissue_valid`` +8.9 ps, ``issue_ready`` +13.0 ps); detailed route 1 violation after 18 rounds (6,207 s); ECO 432 nets changed, 1 router violation, -24.6 ps into B3's ``ret0_data[22]``, TNS -282.7 ps, hold -9.2 ps at ``u_return0.trunk_data[235]`` (5,701 s); the route fix stopped on the violation's source (``obstruction:``), mended in 3884f6b; the fix, Vt swap, finish and sign-off had not run at the landing
+     - -24.6 (ECO)
+     - -282.7
+     - -9.2
+     - 0
+     - 1 (router, ECO)
+     - 
+     - 
+     - closure.rst

@@ -11,65 +11,68 @@ fragments are counted and dropped.
 It is built in ASAP7 for 1.06 GHz (943 ps) at the SS corner as eight hardened
 merge banks (`rmu_bank`, four 128 x 64 register-file macros each) under an
 L-shaped top (`rmu`) that holds the return crossbar, issue gate, reissue
-arbiter, APB registers and a TAP with an IEEE 1149.1 controller with memory BIST control.
+arbiter, APB registers, and a TAP with an IEEE 1149.1 controller and the memory
+BIST control.
 
 ![Routed top](runs/rmu_final.png)
 
-The design is **not signed off**. The merge bank (`bank-12`, RTL of c425898) is routed to GDS and
-reads SIGNOFF OPEN (`signoff-bank-14`): its 26 other checks pass, and
-sign-off's power and IR checks stop on the locked macro figure of 0, which
-the command refuses (a `tool:` row of `signoff/pending`). Its views, released
-in `views/rmu_bank/`, carry the bank's own OCV in their checks
-(`runs/bank-view.rst`). The top's flow now lays the bank's M6 obstruction as
-its own, which gives M7 its whole capacity over the banks, one checkerboard
-of bumps at a true 50 um pitch with a grid to match, and a clock trunk with
-taps by interface (`runs/closure.rst`, `runs/clock.rst`). On that flow
-the top's global route has no overflow (`top-19`: WNS -19.9 ps after repair,
-on the corrected views), and its detailed route stopped short of clean on
-the clock trunk's wide wires, which break the kit's RECTONLY rule; the trunk
-now keeps the layers' own width, and the top is not yet routed on it. The
-last routed and signed top, `top-18` (flow of b4515bc, SIGNOFF OPEN), and
-its flat timing predate these changes; their figures stand below and in
+The design is **not signed off**. Four faults at the ports were mended in the
+RTL after layout (c949b92, `runs/function.rst`): the issue and reissue
+handshakes now fall with `rst_n`, one `pclk` flop takes every decision of an
+APB access that meets a core reset, BIST_STATUS changes one bit at a time
+around a launch, and the TAP loads its instruction and start bit on the
+falling edge of `tck`. Both levels are being laid out again from that RTL by
+a new run, with no ECO patch. The merge bank (`bank-13`, rebuilt from
+synthesis) reproduces the released views in `views/rmu_bank/` and reads
+**SIGNOFF PASS** (`signoff-bank-15`), power and static drop included. The
+top (`top-21`) has reached its ECO database: -24.6 ps of setup into the
+banks' input pins and -9.2 ps of hold on one endpoint, with one router
+violation, which the route fix stage now takes; its route fix, Vt swap,
+finish and sign-off have not run (`runs/closure.rst`). The last signed top,
+`top-18` (flow of b4515bc, SIGNOFF OPEN), and its flat timing predate the
+repairs and the current flow; their figures stand below and in
 `runs/history.rst`.
 
 ## Targets and results
 
 Figures that rest on the register-file macros' typical-only view are
-estimates. Bank figures come from `bank-12` and `signoff-bank-14` (flow of this
-README's commit); top figures from `top-18`, `signoff-top-18` and
-`flat-final-18` (flow of b4515bc, `bank-11`'s views) unless a scratch run is
-named.
+estimates. Bank figures come from `bank-13` and `signoff-bank-15` (RTL of
+c949b92, flow of this README's commit). Top figures come from `top-21` where it is named, and otherwise from
+`top-18`, `signoff-top-18` and `flat-final-18` (RTL before the repairs, flow of
+b4515bc, `bank-11`'s views).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Return and reissue throughput | at least 1.98 and 0.99 beats a cycle | 2.00 and 1.00 | bench `workload`, `signoff-bank-14` |
-| Last beat to first reissue beat, uncontended | at most 12 cycles | 10 | bench `latency`, `signoff-bank-14` |
-| Bank setup and hold, every mode, SS and FF | 0 ps | +3.2 ps and +8.9 ps | `signoff-bank-14` |
-| Top setup and hold, every mode, SS and FF | 0 ps | output -9.7 ps on `ret0_credit[7]` (open), hold +7.9 ps; at global route on the current flow -19.9 ps into the banks through their corrected views | `signoff-top-18`; `top-19` |
-| Slew and clock slew | 320 ps; 60 ps at clock pins (TT) | bank passes; top one pin at 329.8 ps and clock slew 107.2 ps (open) | `signoff-bank-14`; `signoff-top-18` |
+| Return and reissue throughput | at least 1.98 and 0.99 beats a cycle | 2.00 and 1.00 | bench `workload`, `signoff-bank-15` |
+| Last beat to first reissue beat, uncontended | at most 12 cycles | 10 | bench `latency`, `signoff-bank-15` |
+| Bank setup and hold, every mode, SS and FF | 0 ps | +3.2 ps and +8.9 ps | `signoff-bank-15` |
+| Top setup and hold, every mode, SS and FF | 0 ps | `top-21` at its ECO: -24.6 ps into the banks' inputs, hold -9.2 ps on one endpoint (open); `signoff-top-18`: output -9.7 ps on `ret0_credit[7]`, hold +7.9 ps | `top-21`; `signoff-top-18` |
+| Slew and clock slew | 320 ps; 60 ps at clock pins (TT) | bank passes; top one pin at 329.8 ps and clock slew 107.2 ps (open) | `signoff-bank-15`; `signoff-top-18` |
 | Flat timing, both levels | 0 ps | SS setup -34.7 ps, FF hold -2.4 ps (open; the views then lacked the bank's OCV) | `flat-final-18` |
-| Clock skew and insertion (derived budgets) | 47.15 ps; 471.5 ps bank, 608 ps top | bank 36.0 ps and 287.1 ps; top clk 178.7 ps (open); the new trunk 32.2 ps and 589.4 ps at its tree stage | `check_targets` on `bank-12` and `top-18`; `clock-3` |
+| Clock skew and insertion (derived budgets) | 47.15 ps; 471.5 ps bank, 608 ps top | bank 36.0 ps and 287.1 ps; top clk 178.7 ps (open) on the tree before the trunk; the trunk 32.2 ps and 589.4 ps at its tree stage | `check_targets` on `bank-12` and `top-18`; `clock-3` |
 | clk port-register skew | 47.15 ps | 85.4 ps (open) | `signoff-top-18` |
-| Static IR drop at the BIST draw | bank 0.5%, top 1.9%; 3% summed at 1.25 times | bank 0.381% and 0.384% (stand-in, tool row); top 1.380% and 1.347% on the checkerboard, summed 2.20% and 2.16% (estimates) | `standin-bank-14`; scratch `g2` |
-| Bump pitch and pins | 50 um between bumps of any net; pins on their sides | 50.000 um (70.711 um within a rail), every pin in place (`scan_in[8]` too) | `check_floorplan` on `top-19` |
+| Static IR drop at the BIST draw | bank 0.5%, top 1.9%; 3% summed at 1.25 times | bank 0.381% and 0.384% at 28.89 mW; top 1.380% and 1.347% on the checkerboard with 36.9 mW banks, summed 2.20% and 2.16% (estimates) | `signoff-bank-15`; scratch `g2` on `top-18` |
+| Bump pitch and pins | 50 um between bumps of any net; pins on their sides | 50.000 um (70.711 um within a rail), every pin in place | `check_floorplan` on `top-21` |
 | Placed cells | about 193,000 | 227,689: 24,827 logic cells and 4 macros in each bank, 29,041 at the top, without taps and fill | `bank-12`, `top-18` |
-| Outline | at most 8,800 and 162,200 um2 | 114.0 x 77.0 um (8,776 um2); 489.9 x 331.0 um (162,157 um2) | `signoff-bank-14`; floorplan |
+| Outline | at most 8,800 and 162,200 um2 | 114.0 x 77.0 um (8,776 um2); 489.9 x 331.0 um (162,157 um2) | `signoff-bank-15`; floorplan |
 | Bank utilization, SLVT, hold buffers | at most 60%, 35%, 10% | 59.2%, 6.1%, 6.27% | `check_targets` on `bank-12` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/860/860, two lockup latches; shift passes through every chain | `check_targets`, `make scan-shift` on `bank-12` and `top-18` |
-| Memory BIST faults on the final netlists | caught and diagnosed | 10 of 10 cases (stuck cells in all 32 macros, read-disturb on the second and third read, address and data bridges, mask lines stuck) on RTL, bank and top | `make bist-faults` on `bank-11` and `top-18` |
-| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; bank 29 of 30 and 18 of 20, top passes with one survivor, which changes no port | `signoff-bank-14`, CI |
-| Four-state reset | no control output unknown | bank 20 outputs, top 14, pass | `make xprop` on `bank-12` and `top-18` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/861/861, two lockup latches; shift passes through every chain of `bank-12` and `top-18` | `check_targets`, `make scan-shift` |
+| Memory BIST faults | caught and diagnosed | 10 of 10 cases (stuck cells in all 32 macros, read-disturb on the second and third read, address and data bridges, mask lines stuck) on the repaired RTL; on `bank-12` and `top-18`'s netlists before the repairs | `make bist-faults` |
+| Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; bank 29 of 30 and 18 of 20; top passes with one survivor, which changes no port | `signoff-bank-15`, `rtl-repairs-1` |
+| Four-state reset | no control output unknown | bank 20 outputs, top 14, pass; top 14 again on `top-21`'s synthesized netlist of the repaired RTL | `make xprop` on `bank-12` and `top-18`; `scripts/xprop.sh` on `top-21` |
 
 ## Open items
 
 Every miss of a sign-off run or of a project script is a row of
-`signoff/pending`, with its figure. The open items are the top's slack, slew, clocks and IR
-on a routed top of the current flow, flat timing against the corrected
-views, the bank's power and IR (which the command does not run on the locked
-figure), and the flat script's port-budget reference, which differs from
-sign-off's by 21.8 ps. One mutant of the top survives; it changes the bank's
-request only in the cycle after a grant, which the arbiter never reads
-(`runs/function.rst`).
+`signoff/pending`, with its figure. The open items are the top's route fix, Vt swap, finish and sign-off on the
+repaired RTL, with its slack, slew, clocks, IR and flat timing, and the flat
+script's port-budget reference, which differs from sign-off's by 21.8 ps. `apb_pready` is a flop with no reset
+gate, so a transfer whose `apb_pready` is high when `presetn` falls completes
+at the next `pclk` edge: a path from `presetn` to the port cannot meet its
+4 ns outside budget within the reset's bound of one core period. Shift is
+timed with `rst_n` held high (`doc/integration.rst`). One mutant of the top
+survives; it changes the bank's request only in the cycle after a grant, which
+the arbiter never reads (`runs/function.rst`).
 
 ## Build
 
