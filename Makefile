@@ -24,7 +24,7 @@ LEVELS := rmu_bank rmu
 # overwrites this list, so it goes on the command line of the synthesis make.
 ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank eco-bank fix-bank swap-bank final-bank abstract-bank check-views release-views cts-top grt-top route-top eco-top fix-top swap-top final-top synth-top place-top timing-bank timing-top \
+.PHONY: help synth-bank place-bank cts-bank grt-bank route-bank eco-bank fix-bank swap-bank final-bank abstract-bank check-views release-views cts-top grt-top route-top eco-top fix-top swap-top hold-top final-top synth-top place-top timing-bank timing-top \
   ci-flow check-floorplan check-targets flat-sta scan-shift xprop handoff model ci pictures signoff FORCE
 
 help:
@@ -178,17 +178,33 @@ $(BUILD)/%/swap.odb: $(BUILD)/%/swap.hash
 	$(call run_stage,$*,swap_apply,flow/vt_apply.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb SWAP_LIST=$(abspath $(BUILD))/$*/swap_cells.tsv $(call stage_views,$*))
 	@grep -h -E "^vt_(swap|apply):" $(BUILD)/$*/logs/swap.log $(BUILD)/$*/logs/swap_apply.log
 
-# Fill, final database, netlist, parasitics and GDS
+# Hold ECO at the top: where the Vt-swapped database's extracted wires show
+# an endpoint below the hold margin, a hold buffer goes in front of it and
+# only the changed nets are routed again; with none, the database passes on
+$(BUILD)/rmu/hold.hash: $(BUILD)/rmu/swap.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/rmu/swap.hash flow/load.tcl flow/rmu/hold_eco.tcl $(wildcard constraints/rmu/*.sdc)
+
+$(BUILD)/rmu/hold.odb: $(BUILD)/rmu/hold.hash
+	$(call run_stage,rmu,hold,flow/rmu/hold_eco.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu/swap.odb SPEF_IN=$(abspath $(BUILD))/rmu/swap_input.spef SDC=constraints/rmu/flow.sdc TOP_ROUTING_LAYER=M7 $(REPAIR_CORNERS) $(TOP_VIEWS))
+	@grep "^hold_eco:" $(BUILD)/rmu/logs/hold.log
+
+hold-top: $(BUILD)/rmu/hold.odb
+
+# Fill, final database, netlist, parasitics and GDS. The top finishes its
+# hold ECO's database, the bank its Vt swap's.
 gds_macros = $(if $(filter rmu,$(1)),$(CURDIR)/$(VIEWS)/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
+finish_input = $(if $(filter rmu,$(1)),hold,swap)
 
 $(BUILD)/%/finish.hash: $(BUILD)/%/swap.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/swap.hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
+	@flow/stamp.sh $@ $(BUILD)/$*/$(call finish_input,$*).hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
+
+$(BUILD)/rmu/finish.hash: $(BUILD)/rmu/hold.odb
 
 # The top's layout takes the bank's GDS, which must match the released views
 $(BUILD)/rmu/finish.hash: check-views
 
 $(BUILD)/%/final.gds: $(BUILD)/%/finish.hash
-	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/swap.odb $(call stage_views,$*))
+	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/$(call finish_input,$*).odb $(call stage_views,$*))
 	@flow/gds.sh $(abspath $(BUILD))/$* $* $(call gds_macros,$*) > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/gds.log
 
