@@ -18,14 +18,14 @@ while [ $# -gt 0 ]; do
     shift 2
 done
 
-# Write a layer technology whose LEF paths are absolute, since KLayout reads
-# them relative to the DEF
+# Write a layer technology whose LEF paths count from the DEF's folder, as
+# KLayout reads them (klayout/, below)
 mkdir -p "$build_dir/klayout"
 "${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
     --template "$platform/KLayout/asap7.lyt" \
     --output "$build_dir/klayout/klayout.lyt" \
     --lef-files "${lefs[@]}" \
-    --reference-dir "$build_dir"
+    --reference-dir "$build_dir/klayout"
 
 # Map the pad layer, which the platform's map leaves out, so that a shape on
 # it reaches the GDS rather than being dropped; the supply grids end at M9
@@ -33,9 +33,16 @@ mkdir -p "$build_dir/klayout"
 sed -i "s|'V9 : 95/0';|'V9 : 95/0';'Pad : 96/0';|" "$build_dir/klayout/klayout.lyt"
 grep -q "'Pad : 96/0'" "$build_dir/klayout/klayout.lyt"
 
+# KLayout also reads every LEF in the DEF's folder. The top's holds the
+# bank's route-time LEF (rmu_bank_route.lef), a second rmu_bank macro, which
+# stopped the top-21 stream-out (Duplicate MACRO name), so the DEF is read
+# from a folder of its own. A DEF read from a folder that the LEF paths do
+# not count from loses its signal vias, with warnings only.
+cp "$build_dir/final.def" "$build_dir/klayout/final.def"
+
 # The result store macro has no layout of its own
 GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name="$design" \
-    -rd in_def="$build_dir/final.def" \
+    -rd in_def="$build_dir/klayout/final.def" \
     -rd in_files="${gds[*]}" \
     -rd seal_file="" \
     -rd out_file="$build_dir/final.gds" \
