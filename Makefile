@@ -178,9 +178,12 @@ $(BUILD)/%/swap.odb: $(BUILD)/%/swap.hash
 	$(call run_stage,$*,swap_apply,flow/vt_apply.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/fix.odb SWAP_LIST=$(abspath $(BUILD))/$*/swap_cells.tsv $(call stage_views,$*))
 	@grep -h -E "^vt_(swap|apply):" $(BUILD)/$*/logs/swap.log $(BUILD)/$*/logs/swap_apply.log
 
-# Hold ECO at the top: where the Vt-swapped database's extracted wires show
-# an endpoint below the hold margin, a hold buffer goes in front of it and
-# only the changed nets are routed again; with none, the database passes on
+# Hold ECO at the top, outside the chain to the final database: where the
+# Vt-swapped database's extracted wires show an endpoint below the hold
+# margin, a hold buffer goes in front of it and the changed nets are routed
+# again beside the others. On top-21 its detailed route read 831 violations
+# after its first round and 829 well into its second, and was stopped
+# (runs/closure.rst), so the top's finish takes the Vt swap's database.
 $(BUILD)/rmu/hold.hash: $(BUILD)/rmu/swap.odb FORCE
 	@flow/stamp.sh $@ $(BUILD)/rmu/swap.hash flow/load.tcl flow/rmu/hold_eco.tcl $(wildcard constraints/rmu/*.sdc)
 
@@ -190,21 +193,17 @@ $(BUILD)/rmu/hold.odb: $(BUILD)/rmu/hold.hash
 
 hold-top: $(BUILD)/rmu/hold.odb
 
-# Fill, final database, netlist, parasitics and GDS. The top finishes its
-# hold ECO's database, the bank its Vt swap's.
+# Fill, final database, netlist, parasitics and GDS
 gds_macros = $(if $(filter rmu,$(1)),$(CURDIR)/$(VIEWS)/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
-finish_input = $(if $(filter rmu,$(1)),hold,swap)
 
 $(BUILD)/%/finish.hash: $(BUILD)/%/swap.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/$(call finish_input,$*).hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
-
-$(BUILD)/rmu/finish.hash: $(BUILD)/rmu/hold.odb
+	@flow/stamp.sh $@ $(BUILD)/$*/swap.hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
 
 # The top's layout takes the bank's GDS, which must match the released views
 $(BUILD)/rmu/finish.hash: check-views
 
 $(BUILD)/%/final.gds: $(BUILD)/%/finish.hash
-	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/$(call finish_input,$*).odb $(call stage_views,$*))
+	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/swap.odb $(call stage_views,$*))
 	@flow/gds.sh $(abspath $(BUILD))/$* $* $(call gds_macros,$*) > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/gds.log
 

@@ -87,7 +87,7 @@ rebuilds from the committed files.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, mutant and coverage checks at both levels, the bank through placement with the floorplan check, and the early sign-off of the placed bank and the synthesized top. |
 | `make signoff` | Both levels to GDS, both sign-off runs, and the project's own checks: floorplan and layout targets, scan shift, the four-state check, flat timing, the BIST fault cases and the hand-off views. Hours; outside CI. |
-| `make final-bank`, `make final-top` | A level to its final database, netlist, SPEF and GDS (`build/LEVEL/final.*`), stage by stage from synthesis; each stage reruns only when the content of its inputs changes. `make place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `fix-top`, `swap-top` and `hold-top` (all but the last also `-bank`) stop earlier. |
+| `make final-bank`, `make final-top` | A level to its final database, netlist, SPEF and GDS (`build/LEVEL/final.*`), stage by stage from synthesis; each stage reruns only when the content of its inputs changes. `make place-top`, `cts-top`, `grt-top`, `route-top`, `eco-top`, `fix-top` and `swap-top` (and `-bank`) stop earlier. `make hold-top` runs the top's hold ECO stage on the Vt swap's database; the final database does not take it (`runs/closure.rst`, `top-21`). |
 | `make abstract-bank`, `make release-views`, `make check-views` | The bank's LEF and its slow, fast and typical timing views; their release into `views/rmu_bank/`, which the top's stages and sign-off read; and their comparison with a rebuilt bank, which the top's finish runs first. |
 | `make check-floorplan`, `make check-targets LEVEL=...` | The floorplan, pin, bump and scan targets of the placed levels; utilization, channels, SLVT share, hold buffers, clock budgets, chains and the summed IR drop of a routed level. |
 | `make scan-shift LEVEL=...`, `make xprop LEVEL=...`, `make bist-faults` | Scan shift through every chain, the four-state reset check and the memory BIST fault cases on the final netlists. |
