@@ -193,17 +193,29 @@ $(BUILD)/rmu/hold.odb: $(BUILD)/rmu/hold.hash
 
 hold-top: $(BUILD)/rmu/hold.odb
 
-# Fill, final database, netlist, parasitics and GDS
+# The top's bank master takes the released abstract's M6 obstructions again,
+# which its floorplan laid as the design's own (flow/rmu/bank_master.tcl)
+$(BUILD)/rmu/master.hash: $(BUILD)/rmu/swap.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/rmu/swap.hash flow/load.tcl flow/rmu/bank_master.tcl $(VIEWS)/rmu_bank.lef
+
+$(BUILD)/rmu/master.odb: $(BUILD)/rmu/master.hash
+	$(call run_stage,rmu,master,flow/rmu/bank_master.tcl,STAGE_INPUT=$(abspath $(BUILD))/rmu/swap.odb $(TOP_VIEWS))
+
+# Fill, final database, netlist, parasitics and GDS, from the Vt swap's
+# database (the bank) or the one with the bank master restored (the top)
 gds_macros = $(if $(filter rmu,$(1)),$(CURDIR)/$(VIEWS)/rmu_bank.lef $(abspath $(BUILD))/rmu_bank/final.gds)
+finish_input = $(if $(filter rmu,$(1)),master,swap)
 
 $(BUILD)/%/finish.hash: $(BUILD)/%/swap.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/$*/swap.hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
+	@flow/stamp.sh $@ $(BUILD)/$*/$(call finish_input,$*).hash flow/finish.tcl flow/gds.sh flow/gds_dates.py $(if $(filter rmu,$*),$(BUILD)/rmu_bank/final.gds $(VIEW_FILES))
+
+$(BUILD)/rmu/finish.hash: $(BUILD)/rmu/master.odb
 
 # The top's layout takes the bank's GDS, which must match the released views
 $(BUILD)/rmu/finish.hash: check-views
 
 $(BUILD)/%/final.gds: $(BUILD)/%/finish.hash
-	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/swap.odb $(call stage_views,$*))
+	$(call run_stage,$*,finish,flow/finish.tcl,STAGE_INPUT=$(abspath $(BUILD))/$*/$(call finish_input,$*).odb $(call stage_views,$*))
 	@flow/gds.sh $(abspath $(BUILD))/$* $* $(call gds_macros,$*) > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@tail -1 $(BUILD)/$*/logs/gds.log
 

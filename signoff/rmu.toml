@@ -150,5 +150,5 @@ reason = "APB request fields hold still from the request until its acknowledge, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.read_data"]
-to = ["u_apb.read_word"]
-reason = "the read word holds still from the core side's answer until the next request, and the APB side takes it after the synchronized acknowledge"
+to = ["u_apb.prdata"]
+reason = "the read word holds still from the core side's answer until the next request, and the APB side takes it after the synchronized acknowledge; its register (read_word in rmu_apb) drives apb_prdata alone since the repair of c949b92, so the netlist names it u_apb.prdata"
