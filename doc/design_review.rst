@@ -240,7 +240,9 @@ First review of the plan
        bank and 1.9% at the top, still 2.4% in all, since the bank read 0.38%
        with 7.9 mW macros (``signoff-bank-13``).
      - Run: the bank's sign-off reads 28.89 mW and 0.381% and 0.384%
-       against 0.5% (``signoff-bank-15``, estimates); the summed IR check of
+       against 0.5% (``signoff-bank-15``, estimates); the top's, with the
+       banks at their own power, 1.082% and 1.055% against 1.9%
+       (``signoff-top-21``, estimates); the summed IR check of
        ``check_targets`` at 1.25 times the draw
    * - R15
      - The clock budgets were written before the bank's tree was known. The

@@ -1206,9 +1206,11 @@ on ``top-18``'s routed database with this grid and these bumps built in
 (scratch trial ``g2``). The M6 part is nil, because the solver joins a pin's
 middle straight to the V6 array beside it, and V6 carries about 1.2 mV. The
 two levels sum to 2.20% and 2.16% at 1.25 times the draw. That trial's banks
-drew 36.9 mW each, with 2 mW added a macro, and the bank now draws 28.89 mW
-(``signoff-bank-15``), so the top's drop falls by about a fifth on a run that
-takes the bank's own figures. Other grids on the same database read:
+drew 36.9 mW each, with 2 mW added a macro. On ``top-21``, whose banks draw
+their own 28.89 mW (``signoff-bank-15``), sign-off reads 1.082% on VDD
+(7.57 mV, in B7) and 1.055% on VSS (7.39 mV, in B2), and the two levels sum
+to 1.83% and 1.80% at 1.25 times the draw (``signoff-top-21``, estimates).
+Other grids on ``top-18``'s database read:
 
 .. list-table:: Static drop of the top on top-18's routes, checkerboard bumps
    :header-rows: 1

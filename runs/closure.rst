@@ -346,5 +346,130 @@ the design's own, with no instance, and the route fix stage stopped on it
 (``route_fix: source not understood: obstruction:``). The stage now takes the
 bank under the obstruction (3884f6b). Because ``flow/route_fix.tcl`` is a stage
 of both levels, the bank's fix stage ran again, found nothing to fix, and the
-bank's later stages ran on. The top's fix, Vt swap, finish and sign-off had not
-run when the session landed.
+bank's later stages ran on.
+
+top-21: route fix, Vt swap, hold ECO trial and finish
+=====================================================
+
+The next session ran ``make fix-top`` and ``make final-top`` on the same
+build (the bank's abstract was written again, since its typical view had been
+cut off when the earlier session ended, and matched the released views).
+
+.. list-table:: top-21 after its ECO
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - route fix
+     - 7,288
+     - ``ret1_data[219]``'s guides moved off B1's M6 obstruction at x =
+       239.952 um (1 moved, 2 grown); the level routed again: 9,717
+       violations after the first round, 0 after the eighth (peak 38.0 GB)
+   * - Vt swap
+     - 155
+     - on the extracted wires -25.0 ps, TNS -317.9 ps, hold -9.3 ps, 1 slew
+       pin; 366 cells swapped, 1 slew driver, 1 swap undone for hold; after
+       it -25.0 ps, TNS -73.6 ps, hold -9.3 ps, no slew pin
+   * - hold ECO (trial)
+     - stopped
+     - 8 endpoints below 8 ps; HB2 before ``u_return0.trunk_data[235]``
+       (-9.3 to +12.0 ps on estimates, setup 331.6 to 281.0 ps) and HB1
+       before seven at 7.4 to 7.7 ps; +8.0 ps on estimates; its detailed
+       route read 831 violations after its first round (33 min) and 829 at
+       60% of its second, and was stopped
+   * - bank master
+     - 12
+     - the bank master's 275 M6 obstructions given back (below)
+   * - finish
+     - 52
+     - fill, final database, netlist, SPEF and GDS, after the stream-out was
+       mended (below)
+
+The Vt swap cannot lift the worst setup paths, into the banks' input pins,
+because every cell on them is already of the fastest Vt. B3's
+``ret0_data[22]`` (-25.0 ps at SS) leaves ``u_return0.trunk_data[22]`` at
+718.1 ps and crosses the hub through ``place8114`` (BUFx5), ``place8113``
+(BUFx4f), ``place8112`` (BUFx4, 119.1 ps with the wire before it, 24.7 fF
+after it) and the tap ``trunk_tap_b3_ret0_data_22_`` (BUFx2, 115.9 ps with the
+wire before it), all SLVT, against the view's setup check of 89.8 ps. B4's
+``ret0_data[35]`` (-22.0 ps) and B6's ``scan_in[0]`` (-17.5 ps, from the port
+``scan_in[28]`` through four SLVT buffers) are alike. The ECO's sizing had
+left them at -24.6, -19.8 and -17.2 ps; they need buffers on their long
+wires, which the top's ECO does not insert (the resizer's rebuffering failed
+on the ECO's global routes, RSZ-0075 on top-11).
+
+The hold ECO stage (``flow/rmu/hold_eco.tcl``, 012e880) was the first to route
+a few nets beside the other wires rather than the whole level again. The
+router's first round on 16 changed nets read 831 violations and took as long as
+a first round of the whole level; its second round had not brought them down
+at 60%. Its cause was not found, and the stage was taken out of the chain to
+the final database (aca099a), which finishes the Vt swap's database, with
+``u_return0.trunk_data[235]`` at -9.3 ps of hold at FF.
+
+The top's stream-out then stopped on ``Duplicate MACRO name: rmu_bank``:
+KLayout reads every LEF in the DEF's folder besides the ones that the layer
+technology names, and the top's floorplan writes the bank's route-time LEF
+(``rmu_bank_route.lef``) into the top's build folder. ``top-21`` is the first
+top to reach its GDS since that LEF was added. ``flow/gds.sh`` now reads the DEF
+from ``klayout/`` with the LEF paths counted from there (4d2b8bf). A first
+form that left the paths counted from the level's folder lost every signal
+via with warnings only (the bank's GDS 32.1 MB against 41.4 MB); with the
+paths counted from the new folder the bank's GDS is byte-identical to the one
+that ``signoff-bank-15`` signed off. The bank's finish and abstract ran again
+on the change and its views again matched the released ones.
+
+The first whole sign-off of the result failed two groups that the top's new
+structures had broken, and a stage and an entry now mend them (980bf88):
+
+- ``macros``: "1 differences from the LEF that the layout was made with: the
+  obstructions on M6". The floorplan reads the bank's abstract without its
+  M6 obstructions and lays them as the design's own, so the bank master in
+  the top's database had none. ``flow/rmu/bank_master.tcl`` gives the master
+  the released abstract's 275 M6 rectangles before the finish; the netlist
+  and GDS are byte-identical, and ``--only macros`` passes 7 of 7.
+- ``crossings``: 16 crossings from ``u_counters.read_data`` (``clk``) to
+  ``u_apb.prdata`` (``pclk``) unlisted, and the entry for
+  ``u_apb.read_word`` matched nothing. Since c949b92 the read word's
+  register drives ``apb_prdata`` alone, and synthesis names it after the
+  port; the entry now names ``u_apb.prdata``.
+
+Sign-off of top-21
+==================
+
+``signoff-top-21`` (``--record``, ``-j 8``) on the final database
+(reports/rmu_signoff_top_21.txt) passes lock, rebuilt, size, design,
+structure, equiv, bench 17 of 17, rtl, crossings 16 of 16, coverage,
+gatesim 24 of 24, grid, lvs, parasitics, placement, macros, mutants, power,
+corners, ir, constrained, exceptions, sdc, routing, drc, levels and goals.
+Electrical and clocks pass every item, so the rows that waived the slew of
+``scan_enable_tree_2_1/A``, the ``clk`` port-register skew and the clock slew
+of ``u_tap.dr_shift[111]`` were removed, as was the row for output setup at SS
+(worst now +67.7 ps). Slack fails on two causes, each a row of
+``signoff/pending``:
+
+.. list-table:: signoff-top-21, slack
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Items
+     - Worst
+     - Path
+   * - setup at SS in func, capture and mbist
+     - -25.0 ps
+     - ``u_return0.trunk_data[22]`` to B3's ``ret0_data[22]``; 5 of 12,336
+       endpoints, 82.0 ps in all; shift at SS passes (+116.9 ps)
+   * - hold in every mode at SS, TT and FF
+     - -15.2, -14.5, -17.7 ps
+     - ``ret0_data[235]`` to ``u_return0.trunk_data[235]``; 4 endpoints at
+       FF, 18.9 ps in all
+
+Setup at TT and FF passes (+136.5 and +206.2 ps and better). Static drop at
+the BIST draw reads 1.082% on VDD (7.57 mV, in B7) and 1.055% on VSS (7.39
+mV, in B2) against 1.9%, with the banks' own power (236 mW in all, 231.1 mW
+of it in the macros; estimates on the macros' typical view). With the
+bank's 0.381% and 0.384%, the two levels sum to 1.25 x (0.381% + 1.082%) =
+1.83% on VDD and 1.80% on VSS against 3%. Clock skew is 52.0 ps and port skew
+35.3 ps at SS, clock slew 45.4 ps at TT; the router left no violation and
+the deck none.

@@ -1537,13 +1537,37 @@ register-file macros rest on their typical-only view and are estimates.
      - signoff.rst
    * - ``top-21``
      - rmu
-     - e35fba6 (c949b92 with apb_pready on its flop), flow of e35fba6
-     - make from synthesis on bank-12's views (which bank-13 reproduces) to the ECO database: tree -63.3 ps, TNS -235.0 ps, hold +8.0 ps; global route 0 overflow, -18.6 ps after repair (B6's ``scan_in[0]``), the gated outputs met (``reissue_valid`` +8.9 ps, ``issue_ready`` +13.0 ps); detailed route 1 violation after 18 rounds (6,207 s); ECO 432 nets changed, 1 router violation, -24.6 ps into B3's ``ret0_data[22]``, TNS -282.7 ps, hold -9.2 ps at ``u_return0.trunk_data[235]`` (5,701 s); the route fix stopped on the violation's source (``obstruction:``), mended in 3884f6b; the fix, Vt swap, finish and sign-off had not run at the landing
-     - -24.6 (ECO)
-     - -282.7
-     - -9.2
+     - e35fba6 (c949b92 with apb_pready on its flop), flow of e35fba6 to the ECO and of 980bf88 after it
+     - make from synthesis on bank-12's views (which bank-13 reproduces) to GDS: tree -63.3 ps, TNS -235.0 ps, hold +8.0 ps; global route 0 overflow, -18.6 ps after repair, the gated outputs met; detailed route 1 violation after 18 rounds (6,207 s); ECO 432 nets changed, 1 router violation, -24.6 ps into B3's ``ret0_data[22]``, hold -9.2 ps (5,701 s); route fix (3884f6b) moved one net's guides off B1's M6 obstruction and routed the level again, 0 violations after 8 rounds (7,288 s); Vt swap 366 cells, -25.0 ps, TNS -73.6 ps, hold -9.3 ps, no slew pin; hold ECO trial (012e880) stopped in its route at 829 violations; bank master's M6 obstructions restored and finish (980bf88); 29,564 placed cells at the top
+     - -25.0 (Vt swap)
+     - -73.6
+     - -9.3
      - 0
-     - 1 (router, ECO)
-     - 
-     - 
+     - 0 (router)
+     - 29,564
+     - 4,004
      - closure.rst
+   * - ``signoff-top-21``
+     - rmu
+     - e35fba6, flow of 980bf88
+     - sign-off, all checks, on top-21 with bank-13's GDS (signoff-bank-15): 27 groups pass; slack fails on setup at SS into the banks' inputs (-25.0 ps, 5 endpoints, func, capture and mbist) and hold from ``ret0_data[235]`` (-15.2, -14.5, -17.7 ps at SS, TT, FF, every mode), each a pending row; electrical and clocks pass every item; IR 1.082% (VDD) and 1.055% (VSS) against 1.9%, summed with the bank 1.83% and 1.80% against 3% (estimates); power 236 mW on the BIST window (estimate); the first run also failed macros and crossings, mended in 980bf88
+     - -25.0
+     - -82.0
+     - -17.7
+     - 
+     - 0
+     - 29,564
+     - 4,004
+     - closure.rst, signoff.rst
+   * - ``flat-final-21``
+     - rmu
+     - e35fba6, flow of 980bf88
+     - make flat-sta on top-21 and bank-13: SS setup -3.3 ps (B3's ``u_input.stage_data[22]``), shift passes; hold -48.7 ps at SS and -30.9 ps at FF at ``u_return0.trunk_data[235]`` on the script's own port-budget reference, and -19.5 ps at SS at ``u_return0.bank_valid[3]``
+     - -3.3
+     - -3.3
+     - -48.7
+     - 
+     - 
+     - 
+     - 
+     - reports/flat_final_21.txt

@@ -49,6 +49,19 @@ recorded while the power check could not run; ``--only power --record`` wrote
 it to runs/signoff.csv. The other figures equal ``signoff-bank-14``'s, and
 ``make check-views`` found the rebuilt views equal to the released ones.
 
+``signoff-top-21`` ran on ``top-21``, the top rebuilt from synthesis on the
+RTL of e35fba6 beside ``bank-13``, with the flow of 980bf88 and ``--record``
+(reports/rmu_signoff_top_21.txt; the full account is in runs/closure.rst,
+"Sign-off of top-21"). Its verdict is SIGNOFF_TOP_VERDICT. Every group but
+slack passes; slack misses setup at SS into the banks' input pins (-25.0 ps,
+5 endpoints, in func, capture and mbist) and hold from the input
+``ret0_data[235]`` (-15.2, -14.5 and -17.7 ps at SS, TT and FF, in every
+mode), each a row of signoff/pending. Static drop reads 1.082% on VDD and
+1.055% on VSS against 1.9%, power 236 mW on the BIST window (estimates).
+Its first whole run also failed macros (the bank master's M6 obstructions)
+and crossings (the read word's register, named ``u_apb.prdata`` in the
+netlist); both were mended in 980bf88, and the second whole run on the same
+layout removed the rows under which nothing failed any more.
 ``signoff-bank-9`` ran on ``bank-8``, the bank rebuilt from an empty build
 folder (``-j 3``, ``--record``): **SIGNOFF PASS**, 27 groups, with the
 figures of ``signoff-bank-8`` below (reports/rmu_bank_signoff_9.txt).

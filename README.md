@@ -21,52 +21,57 @@ RTL after layout (c949b92, `runs/function.rst`): the issue and reissue
 handshakes now fall with `rst_n`, one `pclk` flop takes every decision of an
 APB access that meets a core reset, BIST_STATUS changes one bit at a time
 around a launch, and the TAP loads its instruction and start bit on the
-falling edge of `tck`. Both levels are being laid out again from that RTL by
-a new run, with no ECO patch. The merge bank (`bank-13`, rebuilt from
-synthesis) reproduces the released views in `views/rmu_bank/` and reads
-**SIGNOFF PASS** (`signoff-bank-15`), power and static drop included. The
-top (`top-21`) has reached its ECO database: -24.6 ps of setup into the
-banks' input pins and -9.2 ps of hold on one endpoint, with one router
-violation, which the route fix stage now takes; its route fix, Vt swap,
-finish and sign-off have not run (`runs/closure.rst`). The last signed top,
-`top-18` (flow of b4515bc, SIGNOFF OPEN), and its flat timing predate the
-repairs and the current flow; their figures stand below and in
-`runs/history.rst`.
+falling edge of `tck`. Both levels were laid out again from that RTL by a new
+run, with no ECO patch. The merge bank (`bank-13`, rebuilt from synthesis)
+reproduces the released views in `views/rmu_bank/` and reads **SIGNOFF
+PASS** (`signoff-bank-15`), power and static drop included. The top
+(`top-21`, flow of 980bf88) reads **SIGNOFF_TOP_VERDICT** (`signoff-top-21`):
+every check passes but slack, where 5 paths into the banks' input pins miss
+setup at SS by up to 25.0 ps and one input, `ret0_data[235]`, misses hold by
+up to 17.7 ps, each a row of `signoff/pending` with its cause
+(`runs/closure.rst`, `runs/signoff.rst`).
 
 ## Targets and results
 
 Figures that rest on the register-file macros' typical-only view are
 estimates. Bank figures come from `bank-13` and `signoff-bank-15` (RTL of
-c949b92, flow of this README's commit). Top figures come from `top-21` where it is named, and otherwise from
-`top-18`, `signoff-top-18` and `flat-final-18` (RTL before the repairs, flow of
-b4515bc, `bank-11`'s views).
+c949b92). Top figures come from `top-21`, `signoff-top-21` and
+`flat-final-21` (RTL of e35fba6, flow of 980bf88, `bank-12`'s views, which
+`bank-13` reproduces). The flow commits after these runs change no file
+that they read.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Return and reissue throughput | at least 1.98 and 0.99 beats a cycle | 2.00 and 1.00 | bench `workload`, `signoff-bank-15` |
 | Last beat to first reissue beat, uncontended | at most 12 cycles | 10 | bench `latency`, `signoff-bank-15` |
 | Bank setup and hold, every mode, SS and FF | 0 ps | +3.2 ps and +8.9 ps | `signoff-bank-15` |
-| Top setup and hold, every mode, SS and FF | 0 ps | `top-21` at its ECO: -24.6 ps into the banks' inputs, hold -9.2 ps on one endpoint (open); `signoff-top-18`: output -9.7 ps on `ret0_credit[7]`, hold +7.9 ps | `top-21`; `signoff-top-18` |
-| Slew and clock slew | 320 ps; 60 ps at clock pins (TT) | bank passes; top one pin at 329.8 ps and clock slew 107.2 ps (open) | `signoff-bank-15`; `signoff-top-18` |
-| Flat timing, both levels | 0 ps | SS setup -34.7 ps, FF hold -2.4 ps (open; the views then lacked the bank's OCV) | `flat-final-18` |
-| Clock skew and insertion (derived budgets) | 47.15 ps; 471.5 ps bank, 608 ps top | bank 36.0 ps and 287.1 ps; top clk 178.7 ps (open) on the tree before the trunk; the trunk 32.2 ps and 589.4 ps at its tree stage | `check_targets` on `bank-12` and `top-18`; `clock-3` |
-| clk port-register skew | 47.15 ps | 85.4 ps (open) | `signoff-top-18` |
-| Static IR drop at the BIST draw | bank 0.5%, top 1.9%; 3% summed at 1.25 times | bank 0.381% and 0.384% at 28.89 mW; top 1.380% and 1.347% on the checkerboard with 36.9 mW banks, summed 2.20% and 2.16% (estimates) | `signoff-bank-15`; scratch `g2` on `top-18` |
+| Top setup and hold, every mode, SS and FF | 0 ps | setup -25.0 ps at SS on 5 paths into the banks' inputs; hold -15.2, -14.5 and -17.7 ps at SS, TT and FF from the input `ret0_data[235]` (open) | `signoff-top-21` |
+| Slew and clock slew | 320 ps; 60 ps at clock pins (TT) | both levels pass | `signoff-bank-15`; `signoff-top-21` |
+| Flat timing, both levels | 0 ps | SS setup -3.3 ps; hold -48.7 ps (SS) and -30.9 ps (FF) at `ret0_data[235]`'s flop, on the script's own port-budget reference (open) | `flat-final-21` |
+| Clock skew and insertion (derived budgets) | 47.15 ps; 471.5 ps bank, 608 ps top | bank 36.0 ps and 287.1 ps; top clk with the banks' flops 52.0 ps at SS (open), 37.6 ps at FF, 599.8 ps; tck 22.5 ps | `check_targets` on `bank-12` and `top-21` |
+| clk port-register skew | 47.15 ps | passes in every mode and corner | `signoff-top-21` |
+| Static IR drop at the BIST draw | bank 0.5%, top 1.9%; 3% summed at 1.25 times | bank 0.381% and 0.384% at 28.89 mW; top 1.082% and 1.055% with the banks at their own power; summed 1.83% and 1.80% (estimates) | `signoff-bank-15`; `signoff-top-21` |
 | Bump pitch and pins | 50 um between bumps of any net; pins on their sides | 50.000 um (70.711 um within a rail), every pin in place | `check_floorplan` on `top-21` |
-| Placed cells | about 193,000 | 227,689: 24,827 logic cells and 4 macros in each bank, 29,041 at the top, without taps and fill | `bank-12`, `top-18` |
+| Placed cells | about 193,000 | 228,212: 24,827 logic cells and 4 macros in each bank, 29,564 at the top, without taps and fill | `bank-12` (which `bank-13` reproduces), `top-21` |
 | Outline | at most 8,800 and 162,200 um2 | 114.0 x 77.0 um (8,776 um2); 489.9 x 331.0 um (162,157 um2) | `signoff-bank-15`; floorplan |
 | Bank utilization, SLVT, hold buffers | at most 60%, 35%, 10% | 59.2%, 6.1%, 6.27% | `check_targets` on `bank-12` |
-| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/861/861, two lockup latches; shift passes through every chain of `bank-12` and `top-18` | `check_targets`, `make scan-shift` |
-| Memory BIST faults | caught and diagnosed | 10 of 10 cases (stuck cells in all 32 macros, read-disturb on the second and third read, address and data bridges, mask lines stuck) on the repaired RTL; on `bank-12` and `top-18`'s netlists before the repairs | `make bist-faults` |
+| Scan chains | within 2%, lockup latches | bank 1332/1332/1332/1331; top 861/861/861/861, two lockup latches; shift passes through every chain of `bank-13` (4) and `top-21` (36) | `check_targets`, `make scan-shift` |
+| Memory BIST faults | caught and diagnosed | 10 of 10 cases (stuck cells in all 32 macros, read-disturb on the second and third read, address and data bridges, mask lines stuck) on the repaired RTL and on `bank-13`'s and `top-21`'s final netlists | `make bist-faults` |
 | Coverage and mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; bank 29 of 30 and 18 of 20; top passes with one survivor, which changes no port | `signoff-bank-15`, `rtl-repairs-1` |
-| Four-state reset | no control output unknown | bank 20 outputs, top 14, pass; top 14 again on `top-21`'s synthesized netlist of the repaired RTL | `make xprop` on `bank-12` and `top-18`; `scripts/xprop.sh` on `top-21` |
+| Four-state reset | no control output unknown | bank 20 outputs, top 14, pass | `make xprop` on `bank-13` and `top-21` |
 
 ## Open items
 
 Every miss of a sign-off run or of a project script is a row of
-`signoff/pending`, with its figure. The open items are the top's route fix, Vt swap, finish and sign-off on the
-repaired RTL, with its slack, slew, clocks, IR and flat timing, and the flat
-script's port-budget reference, which differs from sign-off's by 21.8 ps. `apb_pready` is a flop with no reset
+`signoff/pending`, with its figure and cause. Open at the top: setup into the
+banks' input pins at SS, which needs buffers on long hub wires that the top's
+ECO does not insert; hold from `ret0_data[235]`, which no stage of the chain
+repairs after the ECO's route (the hold ECO stage, `make hold-top`, was
+stopped in its detailed route and is left out of the chain); flat timing,
+whose port-budget reference register differs from sign-off's; the `clk` skew
+with the banks' flops at SS (52.0 ps against 47.15 ps); and the hand-off
+check of the top's timing views in capture mode, which differs from the
+netlist at three reset-gated outputs. `apb_pready` is a flop with no reset
 gate, so a transfer whose `apb_pready` is high when `presetn` falls completes
 at the next `pclk` edge: a path from `presetn` to the port cannot meet its
 4 ns outside budget within the reset's bound of one core period. Shift is
