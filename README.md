@@ -70,8 +70,8 @@ repairs after the ECO's route (the hold ECO stage, `make hold-top`, was
 stopped in its detailed route and is left out of the chain); flat timing,
 whose port-budget reference register differs from sign-off's; the `clk` skew
 with the banks' flops at SS (52.0 ps against 47.15 ps); and the hand-off
-check of the top's timing views in capture mode, which differs from the
-netlist at three reset-gated outputs. `apb_pready` is a flop with no reset
+check of the top's constraints in capture mode, which differ from the
+project's on the paths from `rst_n` to three reset-gated outputs. `apb_pready` is a flop with no reset
 gate, so a transfer whose `apb_pready` is high when `presetn` falls completes
 at the next `pclk` edge: a path from `presetn` to the port cannot meet its
 4 ns outside budget within the reset's bound of one core period. Shift is
