@@ -470,6 +470,8 @@ the BIST draw reads 1.082% on VDD (7.57 mV, in B7) and 1.055% on VSS (7.39
 mV, in B2) against 1.9%, with the banks' own power (236 mW in all, 231.1 mW
 of it in the macros; estimates on the macros' typical view). With the
 bank's 0.381% and 0.384%, the two levels sum to 1.25 x (0.381% + 1.082%) =
-1.83% on VDD and 1.80% on VSS against 3%. Clock skew is 52.0 ps and port skew
+1.83% on VDD and 1.80% on VSS against 3%, computed from the two reports
+(``check_targets``' own sum ran before the top's report existed and was not
+run again). Clock skew is 52.0 ps and port skew
 35.3 ps at SS, clock slew 45.4 ps at TT; the router left no violation and
 the deck none.

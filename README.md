@@ -50,7 +50,7 @@ that they read.
 | Flat timing, both levels | 0 ps | SS setup -3.3 ps; hold -48.7 ps (SS) and -30.9 ps (FF) at `ret0_data[235]`'s flop, on the script's own port-budget reference (open) | `flat-final-21` |
 | Clock skew and insertion (derived budgets) | 47.15 ps; 471.5 ps bank, 608 ps top | bank 36.0 ps and 287.1 ps; top clk with the banks' flops 52.0 ps at SS (open), 37.6 ps at FF, 599.8 ps; tck 22.5 ps | `check_targets` on `bank-12` and `top-21` |
 | clk port-register skew | 47.15 ps | passes in every mode and corner | `signoff-top-21` |
-| Static IR drop at the BIST draw | bank 0.5%, top 1.9%; 3% summed at 1.25 times | bank 0.381% and 0.384% at 28.89 mW; top 1.082% and 1.055% with the banks at their own power; summed 1.83% and 1.80% (estimates) | `signoff-bank-15`; `signoff-top-21` |
+| Static IR drop at the BIST draw | bank 0.5%, top 1.9%; 3% summed at 1.25 times | bank 0.381% and 0.384% at 28.89 mW; top 1.082% and 1.055% with the banks at their own power; summed 1.83% and 1.80%, computed from the two reports (`check_targets`' own sum was not run on them; estimates) | `signoff-bank-15`; `signoff-top-21` |
 | Bump pitch and pins | 50 um between bumps of any net; pins on their sides | 50.000 um (70.711 um within a rail), every pin in place | `check_floorplan` on `top-21` |
 | Placed cells | about 193,000 | 228,212: 24,827 logic cells and 4 macros in each bank, 29,564 at the top, without taps and fill | `bank-12` (which `bank-13` reproduces), `top-21` |
 | Outline | at most 8,800 and 162,200 um2 | 114.0 x 77.0 um (8,776 um2); 489.9 x 331.0 um (162,157 um2) | `signoff-bank-15`; floorplan |
