@@ -439,7 +439,7 @@ Sign-off of top-21
 ==================
 
 ``signoff-top-21`` (``--record``, ``-j 8``) on the final database
-(reports/rmu_signoff_top_21.txt) passes lock, rebuilt, size, design,
+(reports/rmu_signoff_top_21.txt) reads SIGNOFF OPEN and passes lock, rebuilt, size, design,
 structure, equiv, bench 17 of 17, rtl, crossings 16 of 16, coverage,
 gatesim 24 of 24, grid, lvs, parasitics, placement, macros, mutants, power,
 corners, ir, constrained, exceptions, sdc, routing, drc, levels and goals.

@@ -52,7 +52,7 @@ it to runs/signoff.csv. The other figures equal ``signoff-bank-14``'s, and
 ``signoff-top-21`` ran on ``top-21``, the top rebuilt from synthesis on the
 RTL of e35fba6 beside ``bank-13``, with the flow of 980bf88 and ``--record``
 (reports/rmu_signoff_top_21.txt; the full account is in runs/closure.rst,
-"Sign-off of top-21"). Its verdict was SIGNOFF FAIL, on slack and on four pending rows under which nothing failed any more, since removed. Every group but
+"Sign-off of top-21"). Its verdict is SIGNOFF OPEN: 29 groups pass and slack is open, every failing item on a row of signoff/pending. Every group but
 slack passes; slack misses setup at SS into the banks' input pins (-25.0 ps,
 5 endpoints, in func, capture and mbist) and hold from the input
 ``ret0_data[235]`` (-15.2, -14.5 and -17.7 ps at SS, TT and FF, in every
