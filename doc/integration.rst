@@ -14,7 +14,9 @@ specified in *Ammannia-RMU interface*, and the design and its budgets in
 *Ammannia-RMU specification*. This note gives what you need to place, supply,
 connect, time and test the macro.
 
-The design is not signed off yet. The README lists the open items.
+Both levels read SIGNOFF PASS in sign-off (``signoff-bank-15`` and
+``signoff-top-23b``). The README lists the open items of the project's own
+checks.
 
 Hand-off views
 ==============

@@ -638,8 +638,19 @@ timing item of slack:
 Slack still fails on four items, the rows ``rmu:slack:setup/func/SS``,
 ``capture/SS``, ``mbist/SS`` and ``rmu:slack:hold/*/*``, since nothing fails
 under them any more ("remove the row"). They and the row ``top-eco`` were
-removed afterwards. The verdict of a whole run without them is still to
-come; this run's verdict line is not SIGNOFF PASS.
+removed afterwards; this run's verdict line is not SIGNOFF PASS.
+
+``signoff-top-23b`` (``--record``, ``-j 8``, pending rows of 9f48fc7) ran
+every check again on the same final database and GDS
+(reports/rmu_signoff_top_23b.txt): **SIGNOFF PASS rmu**, 30 groups, with
+frozen, antenna, faults and record not applicable. Its figures equal
+``signoff-top-23``'s: slack 84 of 84 items, setup +11.9 ps at SS and hold
++6.8 ps at FF; port-register skew 34.0 ps against 47.15 ps at SS; clock
+skew figure 51.0 ps and clock slew 44.2 ps; static drop 1.082% on VDD and
+1.055% on VSS against 1.9% (estimates); DRC on the 334 windows that the tool
+chose, LVS traced to the cells' and the banks' pins. The run took 3,207 s
+to the end of DRC. runs/signoff.csv is unchanged by its record, as every
+recorded figure equals ``signoff-top-23``'s.
 
 The project's checks on ``top-23``'s final netlist, run beside the sign-off:
 
@@ -655,4 +666,14 @@ The project's checks on ``top-23``'s final netlist, run beside the sign-off:
   +12.9 ps and hold +7.6 ps at SS in every mode, hold -0.3 ps at FF at
   ``u_reissue_output.stall`` from the input ``reissue_ready``, on the
   script's reference register at 309.7 ps (a row of signoff/pending);
-- ``check_targets`` was not run on ``top-23``.
+- ``targets-top-23`` (``make check-targets LEVEL=rmu`` after
+  ``signoff-top-23b``, reports/rmu_check_targets_top_23.txt): utilization,
+  channels, SLVT share (17.3%), hold buffers (4.20%), insertion delays,
+  ``tck`` skew (21.3 ps at SS), scan chains (861 flops each, two lockup
+  latches) and the summed static drop (1.83% on VDD and 1.80% on VSS
+  against 3%) pass. ``clk`` skew with the banks' flops reads 53.7 ps at SS
+  (546.2 to 599.8 ps over 3,420 registers) against the derived 47.15 ps,
+  and ``pclk``, judged with ``clk``'s registers, the same; 41.3 ps at FF
+  passes. ``top-21`` read 52.0 ps at SS before the late ECO and the clock
+  skew stage. The registers at the two ends were not listed by the script
+  (a row of signoff/pending).

@@ -1619,6 +1619,30 @@ register-file macros rest on their typical-only view and are estimates.
      - 29,745
      - 
      - closure.rst, signoff.rst
+   * - ``signoff-top-23b``
+     - rmu
+     - e35fba6, flow of 7cd7147
+     - sign-off, all checks, recorded, on top-23 with bank-13's GDS, without top-21's slack rows: SIGNOFF PASS, 30 groups; setup +11.9 ps at SS, hold +6.8 ps at FF, port skew 34.0 ps, static drop 1.082% and 1.055% (estimates)
+     - +11.9
+     - 0.0
+     - +6.8
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst, signoff.rst, reports/rmu_signoff_top_23b.txt
+   * - ``targets-top-23``
+     - rmu
+     - e35fba6, flow of 7cd7147
+     - make check-targets LEVEL=rmu on top-23's final database: clk skew with the banks' flops 53.7 ps at SS against 47.15 ps (open), 41.3 ps at FF; insertion 599.8 ps, tck 21.3 ps, SLVT 17.3%, hold buffers 4.20%, chains and summed drop (1.83% and 1.80%) pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst, reports/rmu_check_targets_top_23.txt
    * - ``flat-final-23``
      - rmu
      - e35fba6, flow of 7cd7147

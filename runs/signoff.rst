@@ -71,8 +71,10 @@ reports/rmu_signoff_top_23.txt; runs/closure.rst, "Sign-off of top-23").
 Every group but slack passes, and every timing item of slack: setup +11.9
 ps at SS, hold +6.8 ps at FF. Slack failed only on the four pending rows of
 ``top-21``'s misses, under which nothing fails any more. They were removed
-after the run, and a whole run without them has not been made yet, so the
-top has no SIGNOFF PASS verdict.
+after the run. ``signoff-top-23b`` ran every check again on the same
+layout without them (``--record``, ``-j 8``,
+reports/rmu_signoff_top_23b.txt): **SIGNOFF PASS rmu**, 30 groups, with the
+figures of ``signoff-top-23``.
 ``signoff-bank-9`` ran on ``bank-8``, the bank rebuilt from an empty build
 folder (``-j 3``, ``--record``): **SIGNOFF PASS**, 27 groups, with the
 figures of ``signoff-bank-8`` below (reports/rmu_bank_signoff_9.txt).
