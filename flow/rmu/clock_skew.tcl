@@ -21,8 +21,15 @@
 # was B4's scan_in[0] at -6.1 ps, from the port scan_in[20], with no
 # delay chain on its launch.
 #
+# Then, while the spread of clk arrivals over the top's registers and the
+# banks' flops is over 44 ps at either corner (the plan's budget is 5% of
+# the period, 47.15 ps, as scripts/check_targets.tcl judges it), a delay
+# buffer on the earliest register's clock goes to the next slower Vt under
+# the same guards, and is kept only where the spread narrows.
+#
 # Inputs: STAGE_INPUT (the Vt swap's database), SPEF_IN (its wires, which
-# a Vt swap leaves as they are), SDC. Writes skew.odb and
+# a Vt swap leaves as they are), SDC, BANK_VIEWS (the bank's timing views,
+# for its insertion delay). Writes skew.odb and
 # reports/skew_cells.tsv in BUILD_DIR.
 
 source $::env(FLOW_DIR)/load.tcl
@@ -192,8 +199,108 @@ while {$swaps < $max_swaps && [worst max] < $setup_target} {
   puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" $name $before $after [worst max] [worst min]]
   puts [format "clock_skew: %s to %s for %s, setup %.1f, hold %.1f" $name $after $end_name [worst max] [worst min]]
 }
+puts "clock_skew: $swaps clock delay buffers swapped for setup, [llength $refused] refused"
+
+# Spread of clk: the top's registers and the banks' flops, each bank's at
+# its clock pin's latency plus the insertion delay of its view at that
+# corner, as scripts/check_targets.tcl counts them against the plan's skew
+# budget of 5% of the period (47.15 ps)
+set bank_insertion [dict create]
+foreach {view_corner view} {slow slow fast fast} {
+  set stream [open $::env(BANK_VIEWS)/rmu_bank_$view.lib]
+  set text [read $stream]
+  close $stream
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+    error "clock_skew: the bank's $view view has no max_clock_tree_path"
+  }
+  dict set bank_insertion $view_corner $insertion
+}
+proc clk_spread {} {
+  global bank_insertion
+  set arrivals [dict create]
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[string match DLL* [[[$pin instance] cell] name]]} continue
+    dict for {view_corner seconds} $by_corner {
+      dict lappend arrivals $view_corner [list [expr {$seconds * 1e12}] [sta::get_full_name $pin]]
+    }
+  }
+  foreach pin [get_pins -hierarchical */clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "rmu_bank"} continue
+    dict for {view_corner seconds} [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] {
+      dict lappend arrivals $view_corner \
+        [list [expr {$seconds * 1e12 + [dict get $bank_insertion $view_corner]}] [get_full_name $pin]]
+    }
+  }
+  set spread [dict create]
+  dict for {view_corner values} $arrivals {
+    set values [lsort -real -index 0 $values]
+    dict set spread $view_corner [list [expr {[lindex $values end 0] - [lindex $values 0 0]}] \
+      [lindex $values 0 1] [lindex $values 0 0] [lindex $values end 0]]
+  }
+  return $spread
+}
+proc widest {spread} {
+  set found {}
+  dict for {view_corner figures} $spread {
+    if {$found eq "" || [lindex $figures 0] > [lindex $found 1 0]} {
+      set found [list $view_corner $figures]
+    }
+  }
+  return $found
+}
+
+# Why: top-23 read 53.7 ps of clk spread at SS (check_targets), from
+# u_return1.bank_valid[5] at 546.2 ps, alone on the tap
+# clock_tap_clk_other_leg1_flops, and the reset synchronizers and
+# u_counters' leg registers at 552 to 556 ps, to B4's flops at 599.8 ps,
+# which the setup swaps above clock later. While the spread at either
+# corner is over the target, a delay buffer on the earliest register's
+# clock goes to the next slower Vt, and its tap's registers are clocked
+# later; a swap is kept only where the spread narrows, hold keeps its
+# margin as above and the worst setup slack gets no worse.
+set spread_target 44.0
+set spread_swaps 0
+set spread_refused {}
+while {$spread_swaps < $max_swaps} {
+  lassign [widest [clk_spread]] view_corner figures
+  lassign $figures width earliest early_time late_time
+  if {$width <= $spread_target} break
+  set candidates {}
+  set iterm [sta::sta_to_db_pin [get_pins $earliest]]
+  foreach name [clock_chain $iterm] {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {[regexp {^clock_tap_.*_delay_[0-9]+$} $name] && [regexp {_(L|SL)$} $master]
+        && [lsearch -exact $spread_refused $name] < 0} {
+      lappend candidates $name
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts [format "clock_skew: clk spread %.1f ps at %s, from %s, which has no delay buffer left to slow" $width $view_corner $earliest]
+    break
+  }
+  set name [lindex $candidates 0]
+  set before [[[$block findInst $name] getMaster] getName]
+  regsub {_L$} $before _R after
+  regsub {_SL$} $after _L after
+  set hold_before [worst min]
+  set setup_before [worst max]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
+  set width_after [lindex [widest [clk_spread]] 1 0]
+  if {$width_after >= $width || [worst min] < min($hold_margin, $hold_before) || [worst max] < $setup_before} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+    lappend spread_refused $name
+    puts $report [format "# %s %s %s refused for the clk spread: spread %.1f, setup %.1f, hold %.1f" $name $before $after $width_after [worst max] [worst min]]
+    continue
+  }
+  incr spread_swaps
+  puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" $name $before $after [worst max] [worst min]]
+  puts [format "clock_skew: %s to %s for %s, clk spread %.1f to %.1f ps, setup %.1f, hold %.1f" $name $after $earliest $width $width_after [worst max] [worst min]]
+}
+dict for {view_corner figures} [clk_spread] {
+  puts [format "clock_skew: clk spread at %s %.1f ps, %s at %.1f to %.1f ps" $view_corner {*}$figures]
+}
+puts "clock_skew: $spread_swaps clock delay buffers swapped for the clk spread, [llength $spread_refused] refused"
 close $report
-puts "clock_skew: $swaps clock delay buffers swapped, [llength $refused] refused"
 figures after
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 \
   > $build_dir/reports/skew_worst.rpt
