@@ -15,7 +15,7 @@ specified in *Ammannia-RMU interface*, and the design and its budgets in
 connect, time and test the macro.
 
 Both levels read SIGNOFF PASS in sign-off (``signoff-bank-15`` and
-``signoff-top-23b``). The README lists the open items of the project's own
+``signoff-top-24``). The README lists the open items of the project's own
 checks.
 
 Hand-off views

@@ -676,4 +676,99 @@ The project's checks on ``top-23``'s final netlist, run beside the sign-off:
   and ``pclk``, judged with ``clk``'s registers, the same; 41.3 ps at FF
   passes. ``top-21`` read 52.0 ps at SS before the late ECO and the clock
   skew stage. The registers at the two ends were not listed by the script
-  (a row of signoff/pending).
+  (then a row of signoff/pending; ``top-24`` below closes it).
+
+top-24: the clk spread by Vt
+============================
+
+``targets-top-23`` read the spread of ``clk`` over the top's registers and
+the banks' flops (each bank's at its clock pin plus its view's insertion
+delay, 299.6 ps at SS) as 53.7 ps at SS, against the plan's 47.15 ps. A
+probe of ``top-23``'s clock skew database, in the stage's own session
+(``SS`` and ``FF`` loaded, the Vt swap's wires), read the same ends:
+
+- earliest, ``u_return1.bank_valid[5]`` at 546.2 ps, alone behind
+  ``clock_tap_clk_other_leg1_flops`` and its three LVT delay buffers; then
+  the core reset synchronizers behind ``clock_tap_clk_other_leg0_flops``
+  (two delay buffers) at 552.0 ps, and ``u_counters``' registers behind
+  ``clock_tap_clk_u_counters_leg1_flops`` (one delay buffer) at 552.3 to
+  556 ps;
+- latest, B4's flops at 599.8 ps, which three of the setup swaps had clocked
+  about 9 ps later; ``u_reissue_output``'s registers, the latest of the
+  top's own, at 593 to 597 ps.
+
+The clock skew stage now goes on after its setup swaps (8753c2d): while
+the spread, counted as ``check_targets`` counts it, is over 44 ps at either
+corner, a delay buffer on the earliest register's clock goes to the next
+slower Vt, and the swap is kept only where the spread narrows, hold keeps
+its margin and the worst setup slack gets no worse. ``top-24`` ran the
+clock skew stage, the bank master and the finish again on ``top-23``'s Vt
+swap (68, 10 and 48 s); placement and wires are ``top-23``'s.
+
+.. list-table:: The spread swaps of ``top-24`` (``reports/skew_cells.tsv``)
+   :header-rows: 1
+
+   * - Delay buffer, LVT to RVT
+     - Spread at SS after (ps)
+   * - ``clock_tap_clk_other_leg1_flops_delay_3``
+     - 47.9
+   * - ``clock_tap_clk_other_leg0_flops_delay_2``
+     - 47.5
+   * - ``clock_tap_clk_u_counters_leg1_flops_delay_1``
+     - 45.5
+   * - ``clock_tap_clk_other_leg1_flops_delay_2``
+     - 42.5
+
+The stage's twelve setup swaps are ``top-23``'s, and no spread swap was
+refused. It ends at a spread of 42.5 ps at SS (557.4 to 599.8 ps, from
+``u_return1.trunk_data[82]``) and 39.0 ps at FF, with setup +12.0 ps and
+hold +6.8 ps as before.
+
+Sign-off of top-24
+==================
+
+``signoff-top-24`` (``--record``, ``-j 8``, flow of 8753c2d, pending rows
+of 637db97) ran on ``top-24``'s final database and GDS
+(reports/rmu_signoff_top_24.txt): **SIGNOFF PASS rmu**, 30 groups, with
+frozen, antenna, faults and record not applicable.
+
+- slack, 84 of 84 items: setup +11.6 ps at SS in func, capture and mbist,
+  from the port ``scan_in[28]`` into B6's ``scan_in[0]`` (``top-23``:
+  +11.9 ps), +118.0 ps in shift; hold +27.6, +14.6 and +6.8 ps in func at
+  SS, TT and FF, +9.3 ps in shift at SS; output setup +47.6 ps and output
+  hold +46.6 ps;
+- clocks, 44 of 44: port-register skew 23.1 ps at SS against 47.15 ps
+  (``top-23``: 34.0 ps), from ``u_return1.trunk_data[82]``; clock skew
+  figure 40.5 ps (51.0 ps); clock slew 44.2 ps at TT against 60 ps;
+- static drop 1.082% on VDD and 1.055% on VSS against 1.9%, power 236 mW on
+  the BIST window with the banks at their own 28.89 mW (estimates);
+- routing, LVS (traced to the cells' and the banks' pins), parasitics,
+  electrical and DRC (on the 334 windows that the tool chose) pass. DRC
+  ended at 3,030 s.
+
+Its record changed two figures of runs/signoff.csv: setup slack 0.011638 ns
+and power 236.003 mW.
+
+The project's checks on ``top-24``'s final netlist, run beside the
+sign-off:
+
+- ``make xprop`` (14 outputs, 52 s), ``make bist-faults BIST_LEVELS=rmu``
+  (10 of 10 cases, 206 s) and ``make scan-shift LEVEL=rmu`` (36 chains,
+  378 s) pass; the bank's and the RTL's cases stand from ``bank-13``;
+- ``make handoff HANDOFF_RUN=top-24`` passes every view and check of both
+  levels;
+- ``flat-final-24`` (``make flat-sta``, reports/flat_final_24.txt): setup
+  +11.6 ps (the output ``scan_out[31]``) and hold +9.3 ps at SS in every
+  mode, hold -0.3 ps at FF at ``u_reissue_output.stall`` from the input
+  ``reissue_ready``, as on ``top-23``, on the script's reference of 309.8
+  ps (a row of signoff/pending);
+- ``targets-top-24`` (``make check-targets LEVEL=rmu`` after
+  ``signoff-top-24``, reports/rmu_check_targets_top_24.txt): every check
+  passes, ``clk`` skew with the banks' flops 42.5 ps at SS (557.4 to 599.8
+  ps) and 41.3 ps at FF against 47.15 ps, ``pclk`` with ``clk``'s
+  registers the same, ``tck`` 21.3 ps, insertion 599.8 ps against 608 ps,
+  and the summed static drop 1.83% on VDD and 1.80% on VSS against 3%. The
+  row ``targets-top-clock`` is removed.
+
+The layout picture runs/rmu_final.png is ``top-24``'s (``make pictures
+LEVEL=rmu``).

@@ -1655,3 +1655,51 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - reports/flat_final_23.txt
+   * - ``top-24``
+     - rmu
+     - e35fba6, flow of 8753c2d after top-23's Vt swap
+     - make final-top from top-23's Vt swap: clock skew stage with the spread pass (68 s), the same 12 setup swaps and 4 delay buffers LVT to RVT on the earliest registers' taps, clk spread 53.7 to 42.5 ps at SS, 39.0 ps at FF; setup +12.0 ps, hold +6.8 ps (flow); bank master and finish
+     - +12.0 (clock skew)
+     - 0.0
+     - +6.8
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst
+   * - ``signoff-top-24``
+     - rmu
+     - e35fba6, flow of 8753c2d
+     - sign-off, all checks, recorded, on top-24 with bank-13's GDS: SIGNOFF PASS, 30 groups; setup +11.6 ps at SS, hold +6.8 ps at FF, port skew 23.1 ps, static drop 1.082% and 1.055% (estimates)
+     - +11.6
+     - 0.0
+     - +6.8
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst, signoff.rst, reports/rmu_signoff_top_24.txt
+   * - ``targets-top-24``
+     - rmu
+     - e35fba6, flow of 8753c2d
+     - make check-targets LEVEL=rmu on top-24's final database: every check passes; clk skew with the banks' flops 42.5 ps at SS and 41.3 ps at FF against 47.15 ps, insertion 599.8 ps, tck 21.3 ps, SLVT 17.3%, hold buffers 4.20%, summed drop 1.83% and 1.80%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst, reports/rmu_check_targets_top_24.txt
+   * - ``flat-final-24``
+     - rmu
+     - e35fba6, flow of 8753c2d
+     - make flat-sta on top-24 and bank-13: setup +11.6 ps and hold +9.3 ps at SS in every mode; hold -0.3 ps at FF at ``u_reissue_output.stall`` from ``reissue_ready``, on the script's own port-budget reference (309.8 ps)
+     - +11.6
+     - 0.0
+     - -0.3
+     - 
+     - 
+     - 
+     - 
+     - reports/flat_final_24.txt

@@ -12,8 +12,8 @@ rmu,exceptions,19
 rmu,hold_slack_ns,0.006792
 rmu,max_delays_ns,0.943
 rmu,period_ns,0.943
-rmu,power_mw,236.004
-rmu,setup_slack_ns,0.011876
+rmu,power_mw,236.003
+rmu,setup_slack_ns,0.011638
 rmu,synth_cells,14006
 rmu,timed_endpoints,54979
 rmu,wire_length_um,972419
