@@ -117,3 +117,4 @@ its runs repeat.
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, layout pictures and report excerpts; `runs/history.rst` keeps the figures up to `top-18` |
 | `tests/cases/` | inputs that the project writes, and the scripts that run its checks on doctored inputs |
+| `retired/` | scripts of stages that the current layouts no longer need, outside the build and CI: `hold_eco.tcl`, the top's hold ECO, which runs at ab37a31 (`make hold-top`) |
