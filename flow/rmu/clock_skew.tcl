@@ -27,6 +27,9 @@
 # buffer on the earliest register's clock goes to the next slower Vt under
 # the same guards, and is kept only where the spread narrows.
 #
+# Last, where a hold path from an input port is below the late ECO's port
+# margin of 20 ps, a logic cell on it goes to the next slower Vt.
+#
 # Inputs: STAGE_INPUT (the Vt swap's database), SPEF_IN (its wires, which
 # a Vt swap leaves as they are), SDC, BANK_VIEWS (the bank's timing views,
 # for its insertion delay). Writes skew.odb and
@@ -300,6 +303,87 @@ dict for {view_corner figures} [clk_spread] {
   puts [format "clock_skew: clk spread at %s %.1f ps, %s at %.1f to %.1f ps" $view_corner {*}$figures]
 }
 puts "clock_skew: $spread_swaps clock delay buffers swapped for the clk spread, [llength $spread_refused] refused"
+
+# Hold from input ports: the late ECO puts delay cells on these paths for a
+# margin of 20 ps (flow/rmu/late_eco.tcl), and where the routed wires leave
+# an endpoint below it, a logic cell on the path goes to the next slower Vt
+# (SLVT to LVT, LVT to RVT), the cell with the fewest loads first. A swap
+# is kept only where that endpoint's slack rises, the worst hold slack stays
+# at or above the lower of the hold margin and its value before, and the
+# worst setup slack gets no worse.
+#
+# Why: on top-24, u_reissue_output.stall and out_last, from reissue_ready,
+# read 19.0 and 19.5 ps at FF in a session like this stage's, and flat
+# timing (scripts/flat_sta.tcl), which counts port budgets from the mean
+# over both levels' registers, read them 19.3 ps lower: -0.3 and +0.3 ps
+# (flat-final-24).
+set port_hold_margin 20.0
+set port_swaps 0
+set port_refused {}
+proc worst_port_hold {} {
+  set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  return [lindex $ends 0]
+}
+# The logic cells on a path that have a slower Vt, fewest loads first
+proc slower_cells {path_end} {
+  global block
+  set found {}
+  set end_inst [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cells [get_cells -quiet -of_objects $pin]
+    if {![llength $cells]} continue
+    set name [get_full_name $cells]
+    if {$name eq $end_inst} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {_(L|SL)$} $master]} continue
+    set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"]]
+    lappend found [list $loads $name]
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+while {$port_swaps < $max_swaps} {
+  set path_end [worst_port_hold]
+  if {$path_end eq ""} break
+  set slack [get_property $path_end slack]
+  if {$slack >= $port_hold_margin} break
+  set end_pin [get_property $path_end endpoint]
+  set end_name [get_full_name $end_pin]
+  set candidates {}
+  foreach name [slower_cells $path_end] {
+    if {[lsearch -exact $port_refused $name] < 0} {
+      lappend candidates $name
+    }
+  }
+  if {[llength $candidates] == 0} {
+    puts [format "clock_skew: %s at %.1f ps of hold from %s has no cell left to slow" \
+      $end_name $slack [get_full_name [get_property $path_end startpoint]]]
+    break
+  }
+  set name [lindex $candidates 0]
+  set before [[[$block findInst $name] getMaster] getName]
+  regsub {_L$} $before _R after
+  regsub {_SL$} $after _L after
+  set hold_before [worst min]
+  set setup_before [worst max]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
+  set end_slack [get_property [lindex [find_timing_paths -path_delay min -to $end_pin -group_path_count 1] 0] slack]
+  if {$end_slack <= $slack || [worst min] < min($hold_margin, $hold_before) || [worst max] < $setup_before} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+    lappend port_refused $name
+    puts $report [format "# %s %s %s refused for port hold at %s: %.1f to %.1f, setup %.1f, hold %.1f" $name $before $after $end_name $slack $end_slack [worst max] [worst min]]
+    continue
+  }
+  incr port_swaps
+  puts $report [format "%s\t%s\t%s\t%.1f\t%.1f" $name $before $after [worst max] [worst min]]
+  puts [format "clock_skew: %s to %s for %s, port hold %.1f to %.1f ps, setup %.1f, hold %.1f" $name $after $end_name $slack $end_slack [worst max] [worst min]]
+}
+set path_end [worst_port_hold]
+puts [format "clock_skew: worst port hold %.1f ps at %s; %d cells swapped for port hold, %d refused" \
+  [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]] $port_swaps [llength $port_refused]]
 close $report
 figures after
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 \
