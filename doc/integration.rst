@@ -15,8 +15,8 @@ specified in *Ammannia-RMU interface*, and the design and its budgets in
 connect, time and test the macro.
 
 Both levels read SIGNOFF PASS in sign-off (``signoff-bank-15`` and
-``signoff-top-24``). The README lists the open items of the project's own
-checks.
+``signoff-top-25``), and the project's own checks pass. The README lists the
+known weaknesses.
 
 Hand-off views
 ==============

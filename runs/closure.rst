@@ -772,3 +772,61 @@ sign-off:
 
 The layout picture runs/rmu_final.png is ``top-24``'s (``make pictures
 LEVEL=rmu``).
+
+top-25: hold from the input ports by Vt
+=======================================
+
+``flat-final-24`` read hold at FF as -0.3 ps at ``u_reissue_output.stall``
+and +0.3 ps at ``u_reissue_output.out_last``, both from the input
+``reissue_ready``. The flat script counts port budgets from the mean clock
+arrival over both levels' registers, 309.8 ps at FF, against 344.5 ps over
+the top's own registers in sign-off. In a session like the clock skew
+stage's, on ``top-24``'s database, the same two endpoints read 19.0 and
+19.5 ps, the worst of the 411 port hold endpoints under 45 ps: the late
+ECO had given them delay cells for its port margin of 20 ps, and the routed
+wires left them 1 ps short of it. Flat timing reads each such endpoint 19.3
+ps lower than the stage does.
+
+The clock skew stage now ends with a port hold pass (793781a): while the
+worst hold path from an input port is under 20 ps, a logic cell on it with
+a slower Vt goes there, the cell with the fewest loads first, and the swap
+is kept only where that endpoint rises, hold keeps its margin and the worst
+setup slack gets no worse. ``top-25`` ran the clock skew stage, the bank
+master and the finish again on the same Vt swap (54, 10 and 36 s; the setup
+and spread swaps as in ``top-24``). One swap: ``input233``, the input buffer
+of ``reissue_ready`` (two loads), BUFx4 LVT to RVT, took ``stall`` from 18.6
+to 22.3 ps; the worst port hold endpoint is then ``u_return1.trunk_data[152]``
+at 21.6 ps. Setup +12.0 ps and hold +6.8 ps stand.
+
+Sign-off of top-25
+==================
+
+``signoff-top-25`` (``--record``, ``-j 8``, flow of 793781a, pending rows
+of 36e4da0) ran on ``top-25``'s final database and GDS
+(reports/rmu_signoff_top_25.txt): **SIGNOFF PASS rmu**, 30 groups, with
+frozen, antenna, faults and record not applicable. Its figures equal
+``signoff-top-24``'s, and its record left runs/signoff.csv as it was:
+setup +11.6 ps at SS (``scan_in[28]`` into B6's ``scan_in[0]``), hold +6.8
+ps at FF, port-register skew 23.1 ps, clock skew figure 40.5 ps, clock slew
+44.2 ps, static drop 1.082% on VDD and 1.055% on VSS, power 236 mW
+(estimates). DRC ended at 2,322 s.
+
+The project's checks on ``top-25``'s final netlist, run beside the
+sign-off:
+
+- ``make xprop`` (14 outputs), ``make bist-faults BIST_LEVELS=rmu`` (10 of
+  10 cases) and ``make scan-shift LEVEL=rmu`` (36 chains) pass;
+- ``make handoff HANDOFF_RUN=top-25`` passes every view and check of both
+  levels;
+- ``flat-final-25`` (``make flat-sta``, reports/flat_final_25.txt) passes in
+  every mode and corner: setup +11.6 ps and hold +9.3 ps at SS, hold +2.7 ps
+  at FF (``u_return1.trunk_data[152]`` from ``ret1_data[152]``), with
+  ``stall`` at +3.4 ps and ``out_last`` at +3.7 ps. The row ``flat-timing``
+  is removed, and signoff/pending has no row;
+- ``targets-top-25`` (``make check-targets LEVEL=rmu``,
+  reports/rmu_check_targets_top_25.txt): every check passes, with the
+  figures of ``targets-top-24``.
+
+``make final-top`` run again from the committed flow (793781a) rebuilt the
+same final netlist, DEF and GDS, byte for byte; the SPEF differs only in its
+date line.

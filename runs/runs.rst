@@ -1703,3 +1703,51 @@ register-file macros rest on their typical-only view and are estimates.
      - 
      - 
      - reports/flat_final_24.txt
+   * - ``top-25``
+     - rmu
+     - e35fba6, flow of 793781a after top-23's Vt swap
+     - make final-top from top-23's Vt swap: clock skew stage with the spread and port hold passes (54 s), the setup and spread swaps of top-24 and input233 (reissue_ready's input buffer) LVT to RVT, u_reissue_output.stall 18.6 to 22.3 ps, worst port hold 21.6 ps; setup +12.0 ps, hold +6.8 ps (flow); bank master and finish
+     - +12.0 (clock skew)
+     - 0.0
+     - +6.8
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst
+   * - ``signoff-top-25``
+     - rmu
+     - e35fba6, flow of 793781a
+     - sign-off, all checks, recorded, on top-25 with bank-13's GDS: SIGNOFF PASS, 30 groups, the figures of signoff-top-24; setup +11.6 ps at SS, hold +6.8 ps at FF, port skew 23.1 ps, static drop 1.082% and 1.055% (estimates)
+     - +11.6
+     - 0.0
+     - +6.8
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst, signoff.rst, reports/rmu_signoff_top_25.txt
+   * - ``targets-top-25``
+     - rmu
+     - e35fba6, flow of 793781a
+     - make check-targets LEVEL=rmu on top-25's final database: every check passes, the figures of targets-top-24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 29,745
+     - 
+     - closure.rst, reports/rmu_check_targets_top_25.txt
+   * - ``flat-final-25``
+     - rmu
+     - e35fba6, flow of 793781a
+     - make flat-sta on top-25 and bank-13: passes in every mode and corner; setup +11.6 ps and hold +9.3 ps at SS, hold +2.7 ps at FF (``u_return1.trunk_data[152]``)
+     - +11.6
+     - 0.0
+     - +2.7
+     - 
+     - 
+     - 
+     - 
+     - reports/flat_final_25.txt

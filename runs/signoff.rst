@@ -79,7 +79,10 @@ clock skew stage also narrows the ``clk`` spread (flow of 8753c2d,
 ``--record``, reports/rmu_signoff_top_24.txt; runs/closure.rst, "Sign-off
 of top-24"): **SIGNOFF PASS rmu**, 30 groups, setup +11.6 ps at SS, hold
 +6.8 ps at FF, port-register skew 23.1 ps, static drop 1.082% and 1.055%
-(estimates).
+(estimates). ``signoff-top-25`` ran on ``top-25``, whose clock skew stage
+also lifts hold from the input ports (flow of 793781a, ``--record``,
+reports/rmu_signoff_top_25.txt; runs/closure.rst, "Sign-off of top-25"):
+**SIGNOFF PASS rmu**, 30 groups, with the figures of ``signoff-top-24``.
 ``signoff-bank-9`` ran on ``bank-8``, the bank rebuilt from an empty build
 folder (``-j 3``, ``--record``): **SIGNOFF PASS**, 27 groups, with the
 figures of ``signoff-bank-8`` below (reports/rmu_bank_signoff_9.txt).
