@@ -73,6 +73,25 @@ proc figures {label} {
     [worst max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [worst min]]
 }
 
+# The next slower Vt of a master (LVT to RVT, SLVT to LVT)
+proc slower_master {master} {
+  regsub {_L$} $master _R slower
+  regsub {_SL$} $slower _L slower
+  return $slower
+}
+
+# Put a cell on another master of the same footprint
+proc swap_master {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+
+# Whether the worst hold slack is at or above the lower of the hold margin
+# and its value before a swap, and the worst setup slack is no worse
+proc guards_held {hold_before setup_before} {
+  global hold_margin
+  return [expr {[worst min] >= min($hold_margin, $hold_before) && [worst max] >= $setup_before}]
+}
+
 # The cells that drive a register's clock pin, from the pin back to the
 # clock port: each driver, then the driver of its input (A of a buffer, CLK
 # of a clock gate)
@@ -186,14 +205,13 @@ while {$swaps < $max_swaps && [worst max] < $setup_target} {
   if {$direction eq "faster"} {
     regsub {_(L|R)$} $before _SL after
   } else {
-    regsub {_L$} $before _R after
-    regsub {_SL$} $after _L after
+    set after [slower_master $before]
   }
   set hold_before [worst min]
   set setup_before [worst max]
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
-  if {[worst min] < min($hold_margin, $hold_before) || [worst max] < $setup_before} {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+  swap_master $name $after
+  if {![guards_held $hold_before $setup_before]} {
+    swap_master $name $before
     lappend refused $name
     puts $report [format "# %s %s %s refused: setup %.1f, hold %.1f" $name $before $after [worst max] [worst min]]
     continue
@@ -283,14 +301,13 @@ while {$spread_swaps < $max_swaps} {
   }
   set name [lindex $candidates 0]
   set before [[[$block findInst $name] getMaster] getName]
-  regsub {_L$} $before _R after
-  regsub {_SL$} $after _L after
+  set after [slower_master $before]
   set hold_before [worst min]
   set setup_before [worst max]
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
+  swap_master $name $after
   set width_after [lindex [widest [clk_spread]] 1 0]
-  if {$width_after >= $width || [worst min] < min($hold_margin, $hold_before) || [worst max] < $setup_before} {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+  if {$width_after >= $width || ![guards_held $hold_before $setup_before]} {
+    swap_master $name $before
     lappend spread_refused $name
     puts $report [format "# %s %s %s refused for the clk spread: spread %.1f, setup %.1f, hold %.1f" $name $before $after $width_after [worst max] [worst min]]
     continue
@@ -365,14 +382,13 @@ while {$port_swaps < $max_swaps} {
   }
   set name [lindex $candidates 0]
   set before [[[$block findInst $name] getMaster] getName]
-  regsub {_L$} $before _R after
-  regsub {_SL$} $after _L after
+  set after [slower_master $before]
   set hold_before [worst min]
   set setup_before [worst max]
-  replace_cell [get_cells $name] [lindex [get_lib_cells */$after] 0]
+  swap_master $name $after
   set end_slack [get_property [lindex [find_timing_paths -path_delay min -to $end_pin -group_path_count 1] 0] slack]
-  if {$end_slack <= $slack || [worst min] < min($hold_margin, $hold_before) || [worst max] < $setup_before} {
-    replace_cell [get_cells $name] [lindex [get_lib_cells */$before] 0]
+  if {$end_slack <= $slack || ![guards_held $hold_before $setup_before]} {
+    swap_master $name $before
     lappend port_refused $name
     puts $report [format "# %s %s %s refused for port hold at %s: %.1f to %.1f, setup %.1f, hold %.1f" $name $before $after $end_name $slack $end_slack [worst max] [worst min]]
     continue
