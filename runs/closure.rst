@@ -829,4 +829,5 @@ sign-off:
 
 ``make final-top`` run again from the committed flow (793781a) rebuilt the
 same final netlist, DEF and GDS, byte for byte; the SPEF differs only in its
-date line.
+date line. So did the stage after d90d5cb, which shares one copy of its Vt swap
+and guards between the three passes.

@@ -40,7 +40,10 @@ estimates. Bank figures come from `bank-13` and `signoff-bank-15` (RTL of
 c949b92). Top figures come from `top-25`, `signoff-top-25`,
 `targets-top-25` and `flat-final-25` (RTL of e35fba6, flow of 793781a,
 `bank-12`'s views, which `bank-13` reproduces), except where a row names
-`top-21`. The commits after 793781a change no flow file.
+`top-21`. The commits after 793781a change no flow file but
+`flow/rmu/clock_skew.tcl` in d90d5cb, which shares one copy of its Vt swap
+between its passes; from it, `make final-top` rebuilds the same final
+netlist, DEF and GDS.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
